@@ -134,6 +134,58 @@ The slave decodes ``haddr[15:0]``. Every access is a 32-bit word.
    * - any other
      - unmapped, ERROR response
 
+Coefficient layout
+------------------
+
+Software loads the inverse response matrix ``K`` (corrector ``k``, BPM ``i``
+of the corrector's plane) and the response matrix ``R`` (BPM ``72q + b`` of
+plane ``q``, corrector ``40q + j``) as 1,440 coefficient words of eight signed
+16-bit coefficients, one for each lane ``l``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word ``w``
+     - Coefficient of lane ``l``
+   * - ``72p + i``, ``p`` 0 to 9, ``i`` 0 to 71
+     - ``K[8p + l][i]``
+   * - ``720 + 360q + 40p + j``, ``q`` 0 to 1, ``p`` 0 to 8, ``j`` 0 to 39
+     - ``R[72q + 8p + l][40q + j]``
+
+With ``n = floor(w/3)`` and the lane's position ``r = l mod 4``, the
+coefficient lies in row ``2n`` or ``2n + 1`` at slot ``s``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``w mod 3``
+     - ``r``
+     - Row
+     - Slot ``s``
+   * - 0
+     - 0 to 3
+     - ``2n``
+     - ``r``
+   * - 1
+     - 0, 1
+     - ``2n``
+     - ``4 + r``
+   * - 1
+     - 2, 3
+     - ``2n + 1``
+     - ``r - 2``
+   * - 2
+     - 0 to 3
+     - ``2n + 1``
+     - ``2 + r``
+
+Slot ``s`` of lanes 0 to 3 is in macro ``m = floor(s/2)``, and of lanes 4 to 7
+in macro ``m = 3 + floor(s/2)``, at bits 15:0 for an even slot and 31:16 for an
+odd one. The word is at byte address ``0x8000 + 0x1000m + 4 * row``. For
+example, ``K[9][5]`` (lane 1 of pass 1, ``w = 77``, ``n = 25``, phase 2)
+is slot 3 of row 51, bits 31:16 of macro 1 at 0x90CC. Rows 960 to 1023 are
+not used by the engine.
+
 Registers
 ---------
 
@@ -245,14 +297,18 @@ Where requests meet
 
    * - Case
      - Outcome
-   * - AHB access to a coefficient SRAM during a sweep
-     - waits until the sweep leaves a cycle free; pass 0 leaves free the
-       cycles without an x word
+   * - AHB read of a coefficient SRAM during a sweep
+     - waits for a cycle without an engine read, at most two cycles (in pass
+       0, until a cycle without an x word); returns the stored word and
+       changes no coefficient that the sweep uses
+   * - AHB write of a coefficient SRAM during a sweep
+     - waits as a read does; the engine takes the new word if it reads that
+       row after the write, and the old one otherwise, so the order is free
    * - AHB access to the state SRAM while the corrector unit owns it
      - waits until the state write; the unit never holds the macro while it
        waits for a setpoint FIFO entry
    * - AHB access to the state SRAM during the model sweep
-     - waits until the sweep leaves a cycle free, at most about 500 cycles
+     - waits until the sweep leaves a cycle free, at most about 720 cycles
    * - AHB write of a reference word while a sample runs
      - writes the reference and its target atomically, between write-back
        groups; a write answered before a tick is used by that sample

@@ -137,31 +137,72 @@ bits 23:0 of a word and writes values sign-extended to 32 bits.
 Coefficient SRAMs
 ~~~~~~~~~~~~~~~~~
 
-Six ``RM_IHPSG13_1P_1024x32_c2_bm_bist``. A row address reads all six at once
-as twelve 16-bit slots, one per lane. Macro ``m`` holds lane ``2m`` in bits
-15:0 and lane ``2m + 1`` in bits 31:16.
+Six ``RM_IHPSG13_1P_1024x32_c2_bm_bist`` in two rows of three. Macros 0 to 2
+form the north row and serve lanes 0 to 3, and macros 3 to 5 form the south
+row and serve lanes 4 to 7. Both rows always read the same row address. A
+macro row gives six 16-bit slots: slot ``s`` of the north row is bits
+``16(s mod 2) + 15`` to ``16(s mod 2)`` of macro ``floor(s/2)``, and slot
+``s`` of the south row the same bits of macro ``3 + floor(s/2)``.
+
+A lane row takes four coefficients a cycle, so three consecutive coefficient
+words fill two rows. For word ``w`` let ``n = floor(w/3)`` and the phase be
+``w mod 3``. The lane at position ``r`` in its row (``r = l mod 4`` for lane
+``l``) takes:
 
 .. list-table::
    :header-rows: 1
 
-   * - Rows
+   * - Phase
+     - Positions ``r``
+     - Row and slot
+   * - 0
+     - 0 to 3
+     - row ``2n``, slot ``r``
+   * - 1
+     - 0 and 1
+     - row ``2n``, slot ``4 + r``
+   * - 1
+     - 2 and 3
+     - row ``2n + 1``, slot ``r - 2``
+   * - 2
+     - 0 to 3
+     - row ``2n + 1``, slot ``2 + r``
+
+The words are stored in the order in which the sweeps take them, so 1,440
+words fill rows 0 to 959 with no padding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
      - Use
      - Lane ``l`` holds
-   * - ``72p + i``, ``p`` 0 to 6, ``i`` 0 to 71
+   * - ``w = 72p + i``, ``p`` 0 to 9, ``i`` 0 to 71
      - controller pass ``p``, residual ``i``
-     - ``K[12p + l][i]`` of plane 0 if ``12p + l < 40``, of plane 1 if
-       ``40 <= 12p + l < 80``, zero above
-   * - ``504 + 240q + 40p + j``, ``q`` 0 to 1, ``p`` 0 to 5, ``j`` 0 to 39
+     - ``K[8p + l][i]``, of plane 0 for ``p`` below 5 and of plane 1 from 5
+   * - ``w = 720 + 360q + 40p + j``, ``q`` 0 to 1, ``p`` 0 to 8, ``j`` 0 to 39
      - model pass ``p`` of plane ``q``, corrector ``40q + j``
-     - ``R[72q + 12p + l][40q + j]``
-   * - 984 to 1023
-     - unused
-     - \
+     - ``R[72q + 8p + l][40q + j]``
 
-In controller pass ``p``, lane ``l`` works for corrector ``12p + l`` and takes
-the x residual ``i`` for a corrector below 40 and the y residual ``i``
-otherwise. Lanes for correctors 80 to 83 of pass 6 are idle and their results
-are dropped.
+Rows 960 to 1023 are unused by the engine. In controller pass ``p``, lane
+``l`` works for corrector ``8p + l``. Passes 0 to 4 serve the x correctors
+and take x residuals, and passes 5 to 9 serve the y correctors and take y
+residuals, so no pass mixes planes.
+
+The engine reads a row on phases 0 and 1 and none on phase 2. Each macro's
+output is captured at its pin edge in a capture register, which a clock gate
+loads only on the engine's own reads, so that the path from ``A_DOUT`` has no
+logic. Each macro row also has a 32-bit hold register, which takes the capture
+register of macro 2 (5 in the south row) when row ``2n + 1`` is captured, so
+that slots 4 and 5 of row ``2n`` are still there for word ``3n + 1``. Each
+lane then selects its slot by phase from the capture and hold registers into a
+coefficient register of its own.
+
+The word index ``w`` counts the words that a sweep issues. A gap in the BPM
+stream or a stall holds it. It restarts at 0 at the start of every sample,
+including one that abandons the sample before it, at 720 at the start of the
+model sweep, and at 0 on a core reset. In controller pass 0, word ``i`` is
+issued by x word ``i``.
 
 State SRAM
 ~~~~~~~~~~
@@ -203,21 +244,24 @@ Units
 The orbit input takes one BPM word a cycle, checks its plane and index, reads
 the target and forms the residual. The residual store holds the 72 x and 72 y
 residuals of the sample in two rotating registers. The coefficient memory
-reads one 192-bit row a cycle, with each macro's output captured in a register
-at its pin edge. The matrix array has 12 lanes, each a 16 by 18-bit multiplier
-with a registered product and a 40-bit accumulator whose update is a
-single-cycle loop, qualified by a valid bit that travels with the operand. The
-drain takes the accumulators into a result buffer at each pass end, rounds
-and saturates them, and passes controller results through a 12-entry kick
-queue to the corrector unit and model results to the orbit SRAM. The kick
-queue lets passes 1 and 2 end before the input is complete. The corrector
-unit runs steps 3 to 7 of the control law in an 11-cycle pipeline that starts
-one corrector every three cycles (read parameters, read state, write state),
-and hands each setpoint to the setpoint output, a four-word FIFO. A corrector
-starts only when its kick and a free FIFO entry are both there. The sequencer runs
-initialization and the sample phases, addresses the coefficient rows and
-arbitrates the memories. The AHB-Lite slave on ``hclk`` and the access port on
-``clk`` carry register and memory accesses across the clock domains.
+reads one 192-bit row in two of every three cycles of a sweep and turns each
+coefficient word into eight 16-bit coefficients, as the coefficient SRAM
+section describes. The matrix array has 8 lanes, each a 16 by 18-bit
+multiplier with a registered product and a 40-bit accumulator whose update is
+a single-cycle loop, qualified by a valid bit that travels with the operand.
+The lane count is one parameter of the top, and the engine accepts 8 lanes
+only with the coefficient layout given here. The drain takes the
+accumulators into a result buffer at each pass end, rounds and saturates
+them, and passes controller results through an 8-entry kick queue to the
+corrector unit and model results to the orbit SRAM. The kick queue lets pass
+0 end before the input is complete. The corrector unit runs steps 3 to 7 of
+the control law in an 11-cycle pipeline that starts one corrector every three
+cycles (read parameters, read state, write state), and hands each setpoint to
+the setpoint output, a four-word FIFO. A corrector starts only when its kick
+and a free FIFO entry are both there. The sequencer runs initialization and
+the sample phases, counts the coefficient words and arbitrates the memories.
+The AHB-Lite slave on ``hclk`` and the access port on ``clk`` carry register
+and memory accesses across the clock domains.
 
 Sample sequence
 ---------------
@@ -228,21 +272,22 @@ idle and ``CONTROL.ENABLE`` is set.
 
 1. Input and controller pass 0. The orbit input expects x words with indices
    0 to 71, then y words 0 to 71, each after the sample's tick. Each accepted
-   x word issues coefficient row ``i`` of pass 0, so pass 0 runs at the rate
-   of the x words, and the valid bit holds the accumulators through gaps.
-2. Controller sweep. Passes 1 to 6 take 72 cycles each, one residual a cycle
-   from the rotating store. Passes 1 and 2 use x residuals only and may run
-   while the y words arrive. Pass 3 mixes planes and waits at its start until
-   all 72 y residuals are stored.
+   x word ``i`` issues coefficient word ``i`` of pass 0, so pass 0 runs at the
+   rate of the x words, and the valid bit holds the accumulators through gaps.
+2. Controller sweep. Passes 1 to 9 take 72 cycles each, one residual a cycle
+   from the rotating store. Passes 1 to 4 use x residuals and may run while
+   the y words arrive. Pass 5 is the first to use y residuals and waits at
+   its start until all 72 are stored.
 3. Corrector update. No corrector is updated before all 144 words of the
    sample are accepted. From then on each pass's results go to the corrector
    unit, which updates correctors 0 to 79 in order while the next pass runs
    and sends each setpoint as it is made. The unit reserves a setpoint FIFO
    entry before it reads a corrector's state, so every update that has read
    its state reaches its state write without waiting for ``setpoint_ready``.
-4. Model sweep. It starts after the last state write. Plane ``q`` has six
+4. Model sweep. It starts after the last state write. Plane ``q`` has nine
    passes of 40 cycles, one new state a cycle read from the state SRAM and
-   given to all lanes.
+   given to all lanes. Lane ``l`` of pass ``p`` predicts BPM ``8p + l`` of the
+   plane.
 5. Write-back. Each model result is written to the orbit SRAM, as the
    prediction and as the new target, during the following pass. The sample
    ends, and the engine is idle, after the last target write.
@@ -288,9 +333,9 @@ Cycle budget
 ~~~~~~~~~~~~
 
 With one BPM word a cycle and ``setpoint_ready`` held high, a sample takes
-about 1,077 cycles from tick to idle (limit 1,280), and the last setpoint
-follows the last BPM word by about 403 cycles (limit 600). These are the
-workload figures of the testbench.
+about 1,505 cycles from tick to idle (limit 1,550), and the last setpoint
+follows the last BPM word by about 610 cycles (limit 850). The testbench's
+workload run measures both.
 
 .. list-table::
    :header-rows: 1
@@ -299,18 +344,18 @@ workload figures of the testbench.
      - Cycles
    * - x input and controller pass 0
      - 72
-   * - passes 1 and 2, y input in parallel
-     - 144
-   * - passes 3 to 6
+   * - passes 1 to 4, y input in parallel
      - 288
+   * - passes 5 to 9
+     - 360
    * - pipeline from word to accumulator
-     - 6
-   * - last corrector updates
-     - about 38
-   * - model sweep, 12 passes of 40
-     - 480
-   * - last write-back
-     - about 43
+     - 7
+   * - last corrector updates, 8 correctors
+     - about 26
+   * - model sweep, 18 passes of 40
+     - 720
+   * - last write-back, 8 BPMs
+     - about 31
 
 A gap in the BPM stream delays the sample by its length, up to the point at
 which the input is complete. Setpoint backpressure stalls the corrector unit
@@ -325,8 +370,12 @@ The engine has priority on every SRAM. An AHB access to a memory waits, in
 wait states, for a cycle in which the engine leaves that macro free. Register
 accesses never wait for the engine.
 
-- Coefficient SRAMs: an access waits while a sweep reads the macros. Pass 0
-  leaves the cycles free in which no x word arrives.
+- Coefficient SRAMs: an access waits for a cycle in which the engine reads
+  no row. A sweep leaves every third cycle free (phase 2), and pass 0 also
+  the cycles in which no x word arrives. A read lands in a host read register
+  of the addressed macro, never in a capture or hold register, so it cannot
+  change a coefficient that the engine still has to use. A write changes the
+  word for the engine's next read of that row.
 - State SRAM: an access waits while the corrector unit owns the macro, from a
   corrector's parameter read to its state write, and in the cycles in which
   the model sweep or initialization uses it.
@@ -339,8 +388,9 @@ accesses never wait for the engine.
   No write-back or initialization update starts during it, and ``bpm_ready``
   is low in its first, third and fourth cycles.
 
-The longest wait is about one model sweep, 500 ``clk`` cycles, or one
-initialization pass of about 460 cycles on the orbit SRAM. A granted write
+The longest wait is about one model sweep, 720 ``clk`` cycles on the state
+SRAM, or one initialization pass of about 460 cycles on the orbit SRAM. A
+coefficient access waits at most two cycles during a sweep. A granted write
 completes one cycle after its grant, a read three cycles after it, and a
 reference write four cycles after it. A coefficient access enables only the
 addressed macro.
@@ -401,14 +451,14 @@ Floorplan
 ---------
 
 The block is a rectangle, 1.4 wide to 1 high, sized for 52% utilization at the
-floorplan over the core less the keep-out. The first synthesis gives
-586,100 um2 of standard cells, and the eight macros take 1,013,997 um2, so the
-core must hold (586,100 + 1,013,997) / 0.52 = 3,077,100 um2 of free area plus
-the 180 x 180 um keep-out, 3,109,500 um2 in all. At 1.4 to 1 that is
-2,086.6 x 1,493.1 um once it is rounded to the cell site and row grid. The die
-adds 4.8 um at the sides and one row at the top and bottom. The outline is
-computed by the floorplan script from the netlist it reads, and is frozen at
-RTL freeze.
+floorplan over the core less the keep-out. The synthesis at 8 lanes gives
+about 500,000 um2 of standard cells (an estimate until the RTL is frozen),
+and the eight macros take 1,013,997 um2, so the core must hold
+(500,000 + 1,013,997) / 0.52 = 2,911,500 um2 of free area plus the
+180 x 180 um keep-out, 2,943,900 um2 in all, about 2,030 x 1,450 um at 1.4 to
+1. The die adds 4.8 um at the sides and one row at the top and bottom. The
+floorplan script computes the outline from the netlist that it reads, rounded
+to the cell site and row grid, and the outline is frozen at RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -435,10 +485,11 @@ RTL freeze.
 The SRAMs block Metal1 to Metal4, and Metal5 runs east to west, so no signal
 can cross a macro from north to south. The coefficient SRAMs therefore stand
 at the north and south edges with their pins facing the middle of the block.
-Lanes ``2m`` and ``2m + 1`` and the capture register of macro ``m`` are kept in
-a band at that macro's pin edge, sized for the band's cells at 55% density,
-so lanes 0 to 5 form a row under the north macros and lanes 6 to 11 a row
-over the south ones. The middle of the block holds the residual store, the
+Lanes 0 to 3 form a row under the north macros and lanes 4 to 7 a row over
+the south ones, each lane under about three quarters of a macro's width and
+with its own coefficient register. The capture and host read registers of
+each macro, and the hold register of each macro row, stand at the pin edge.
+Each lane row is a band sized for its cells at about 55% density. The middle of the block holds the residual store, the
 operand register, the drain and the sequencer. The orbit SRAM and the orbit
 input sit in the west band next to the BPM pins, and the state SRAM, the
 corrector unit and the setpoint output in the east band next to the setpoint
