@@ -24,7 +24,7 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
 
-.PHONY: floorplan scan pdn place chains cts repair groute route eco gds scan-shift test-scan-shift \
+.PHONY: floorplan scan pdn place chains cts repair groute route eco gds scan-shift test-scan-shift revb-forecast \
         check-floorplan check-floorplan-bad layout-picture signoff handoff
 
 # Run one stage: $(1) stage name, $(2) script
@@ -195,3 +195,19 @@ $(LAYOUT_PICTURE): $(FINAL_DEF) flow/picture.tcl
 	LAYOUT_DEF=$(FINAL_DEF) LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=640 LAYOUT_IMAGE_NETS=Clock QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/picture.log; echo "FAIL: layout picture"; exit 1; }
+
+# Forecast revision B on the routed design, with the parasitics of the last
+# sign-off run: nets over 0.9 ns of transition at the slow corner, and hold
+# endpoints under 20 ps of slack at the fast corner
+FORECAST_DIR ?= $(BUILD)/revb_forecast
+
+revb-forecast: $(FINAL_DEF)
+	@mkdir -p $(FORECAST_DIR)
+	@for corner in slow fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C.spef ;; fast) spef=fast_1p32V_m40C.spef ;; esac; \
+	    FORECAST_DB=$(FINAL_DEF) FORECAST_SDC=$(FUNC_SDC) FORECAST_SPEF=$(SIGNOFF_OUT)/parasitics/$$spef \
+	        FORECAST_CORNER=$$corner FORECAST_DIR=$(FORECAST_DIR) \
+	        $(PNR_RUN) scripts/revb_forecast.tcl > $(FORECAST_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(FORECAST_DIR)/$$corner.log; echo "FAIL: revision B forecast at the $$corner corner"; exit 1; }; \
+	    grep -E "^forecast" $(FORECAST_DIR)/$$corner.log; \
+	done
