@@ -1,0 +1,27 @@
+# Fast orbit feedback engine, revision A, DRC with the kit's extra rules
+# Run once on the final GDS with --only drc. The main configuration leaves the
+# extra rules out, as a release of a block over 10,000 cells does.
+
+include = "signoff/fofb_engine.limits.toml"
+design = "design.json"
+
+[vars]
+synth_dir = "build/synth"
+layout_dir = "build/pnr"
+
+[files]
+synth = "$synth_dir/fofb_engine.v"
+def = "$layout_dir/final.def"
+gds = "$layout_dir/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_1024x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[decks]
+extra_rules = true
