@@ -7,7 +7,10 @@ against the floorplan, timing budgets across boundaries and corners, clock and
 power plans, and the design's own hazards. Each finding below was shown with a
 failing case and fixed in the plan, and each names the test or run that covers
 it. Findings R1 to R11 come from the first review of the plan, and findings
-C1 to C6 from a second review of the plan and the requirements.
+C1 to C6 from a second review of the plan and the requirements. Findings R12
+to R14 come from a review of the change from 12 to 8 lanes in the plan, and
+findings L1 to L7 from a review of the specification as changed for 8 lanes,
+made by reading it against the requirements before the RTL was changed.
 
 Every bench run named here passes on the current RTL. A covering run that
 has not yet been made is marked open.
@@ -74,9 +77,11 @@ has not yet been made is marked open.
      - Below 12 lanes a lane needs coefficients from a second macro across the
        block, which the read path cannot carry.
      - medium
-     - The design is at 12 lanes. A change of lane count is replanned and
-       reviewed first.
-     - sizing record of the first synthesis
+     - The first synthesis was at 12 lanes. At 8 lanes each lane row reads
+       only its own macro row, through registers at the macros' pin edges and
+       a coefficient register in each lane, and the change was reviewed first
+       (R12 to R14, L1 to L7).
+     - sizing record at 12 and 8 lanes, and the placement record at 8 lanes
    * - R9
      - With logic south of the south macro row, about 150 nets and the clock
        trunk had no way north into the lanes' channel.
@@ -144,3 +149,87 @@ has not yet been made is marked open.
      - The unit reserves a setpoint FIFO entry before it reads a state, and
        AHB grants are allowed while it waits for an entry.
      - bench run ``test=backpressure``
+   * - R12
+     - The cycle without an engine read is not free. An AHB read of macro 1
+       granted there changes its output, the capture register loads it, and
+       lanes 0 and 1 of the next word multiply by AHB data. A read in a gap
+       of pass 0 does the same to the hold register.
+     - high
+     - The capture and hold registers load only on the engine's reads,
+       through a clock gate. AHB reads land in a host read register of each
+       macro.
+     - bench run ``test=coef_access`` (TBD)
+   * - R13
+     - The slot phase had no restart, so a sample abandoned after 40 x words
+       left every later sample one slot off until a core reset, and pass 0
+       read row ``i`` for x word ``i``.
+     - medium
+     - Row and phase follow from the word index ``w``, which restarts at
+       every sample start, at the model sweep and at a core reset. Pass 0
+       issues word ``i``.
+     - bench run ``test=word_index`` (TBD)
+   * - R14
+     - The east band was said to be too narrow for the upright state SRAM,
+       and a turned SRAM's Metal4 supply pins run parallel to the Metal5
+       stripes.
+     - none in the design as built
+     - The state SRAM is turned R270 and the orbit SRAM R90, and TopMetal1
+       feeds both directly, as the specification's floorplan states.
+     - floorplan check in CI and sign-off ``grid`` and ``ir`` of the 8-lane
+       sign-off run (TBD)
+   * - L1
+     - The text restarted only the word index at an abandoning tick. A
+       sample abandoned after 72 x and 40 y words would leave pass 0's kicks
+       queued and pass 1 half accumulated for the next sample.
+     - medium
+     - The specification lists what a sample start clears: the pipeline's
+       valid bits, result buffer, kick queue, pass counters and word index.
+       The first product of a pass loads its accumulator, and the residual
+       store refills by shifting.
+     - bench run ``test=word_index`` (TBD)
+   * - L2
+     - The interface said that in pass 0 a coefficient access waits for a
+       cycle without an x word, which never comes while a source repeats a
+       bad word, where the specification grants phase 2 cycles.
+     - medium
+     - The interface now says at most two cycles in every pass, and the
+       specification says that pass 0 reads its row from a register a fixed
+       time after the word.
+     - bench run ``test=coef_access`` (TBD)
+   * - L3
+     - The budget's last corrector updates (26 cycles) and last write-back
+       (31) were short by about 8 and 2 cycles, since the last state write
+       comes about 11 cycles after the last corrector starts.
+     - low
+     - The budget gives 34 and 33 cycles, about 1,515 cycles a sample and
+       620 of latency, within 1,550 and 850.
+     - bench run ``test=workload``, ``FIGURE sample_cycles`` and ``FIGURE
+       latency_cycles``
+   * - L4
+     - With setpoint backpressure the corrector unit's ownership windows can
+       follow each other, so an AHB access to the state SRAM can wait far
+       longer than the stated 720 cycles.
+     - low
+     - The specification and interface state the wait: about 750 cycles with
+       ``setpoint_ready`` high, and until the end of the sample's model sweep
+       under backpressure. The design is unchanged.
+     - bench run ``test=backpressure`` (state access during a long stall)
+   * - L5
+     - The text said that a gap in the BPM stream delays the sample by its
+       length, which holds for x words but not for y words.
+     - low
+     - The specification gives both rules.
+     - none; a statement of timing, not checked by a run
+   * - L6
+     - The hold register's load could be read as one edge after row ``2n +
+       1`` is captured, which gives lane 0 of word 1 the wrong slot.
+     - low
+     - The specification says it loads on the same edge and takes row ``2n``.
+     - every bench run with distinct coefficients in every slot
+   * - L7
+     - A lane-count parameter without a layout for other counts lets two
+       implementations differ.
+     - low
+     - The specification states that 8 is the only lane count that the
+       design supports.
+     - none; a statement of scope

@@ -298,17 +298,20 @@ Where requests meet
    * - Case
      - Outcome
    * - AHB read of a coefficient SRAM during a sweep
-     - waits for a cycle without an engine read, at most two cycles (in pass
-       0, until a cycle without an x word); returns the stored word and
-       changes no coefficient that the sweep uses
+     - waits for a cycle without an engine read, at most two cycles in every
+       pass; returns the stored word and changes no coefficient that the
+       sweep uses
    * - AHB write of a coefficient SRAM during a sweep
      - waits as a read does; the engine takes the new word if it reads that
        row after the write, and the old one otherwise, so the order is free
    * - AHB access to the state SRAM while the corrector unit owns it
-     - waits until the state write; the unit never holds the macro while it
-       waits for a setpoint FIFO entry
+     - waits until the unit's state write leaves a free cycle; the unit never
+       holds the macro while it waits for a setpoint FIFO entry, but with
+       setpoint backpressure its windows can follow each other until the
+       model sweep ends
    * - AHB access to the state SRAM during the model sweep
-     - waits until the sweep leaves a cycle free, at most about 720 cycles
+     - waits until the sweep leaves a cycle free, at most about 750 cycles
+       with ``setpoint_ready`` high
    * - AHB write of a reference word while a sample runs
      - writes the reference and its target atomically, between write-back
        groups; a write answered before a tick is used by that sample

@@ -194,7 +194,9 @@ output is captured at its pin edge in a capture register, which a clock gate
 loads only on the engine's own reads, so that the path from ``A_DOUT`` has no
 logic. Each macro row also has a 32-bit hold register, which takes the capture
 register of macro 2 (5 in the south row) when row ``2n + 1`` is captured, so
-that slots 4 and 5 of row ``2n`` are still there for word ``3n + 1``. Each
+that slots 4 and 5 of row ``2n`` are still there for word ``3n + 1``. The
+hold register loads on the same clock edge as the capture registers load row
+``2n + 1``, so it takes the value that they held, from row ``2n``. Each
 lane then selects its slot by phase from the capture and hold registers into a
 coefficient register of its own.
 
@@ -202,7 +204,9 @@ The word index ``w`` counts the words that a sweep issues. A gap in the BPM
 stream or a stall holds it. It restarts at 0 at the start of every sample,
 including one that abandons the sample before it, at 720 at the start of the
 model sweep, and at 0 on a core reset. In controller pass 0, word ``i`` is
-issued by x word ``i``.
+issued by x word ``i``, and its row is read from a register a fixed number of
+cycles after the word is accepted, so an AHB access can take the free cycle
+of a phase 2 word in pass 0 as in any other pass.
 
 State SRAM
 ~~~~~~~~~~
@@ -249,8 +253,9 @@ coefficient word into eight 16-bit coefficients, as the coefficient SRAM
 section describes. The matrix array has 8 lanes, each a 16 by 18-bit
 multiplier with a registered product and a 40-bit accumulator whose update is
 a single-cycle loop, qualified by a valid bit that travels with the operand.
-The lane count is one parameter of the top, and the engine accepts 8 lanes
-only with the coefficient layout given here. The drain takes the
+The lane count is one parameter of the top. The coefficient layout, the pass
+counts and the floorplan are given for 8 lanes, the only value that this
+design supports. The drain takes the
 accumulators into a result buffer at each pass end, rounds and saturates
 them, and passes controller results through an 8-entry kick queue to the
 corrector unit and model results to the orbit SRAM. The kick queue lets pass
@@ -308,7 +313,12 @@ is dropped with the sample, uncounted, even if it was the sample's 144th
 word.
 
 A tick that comes while a sample is taking input abandons that sample, counts
-it in ``ABANDONED``, and starts a new sample. The abandoned sample has started
+it in ``ABANDONED``, and starts a new sample. The start of a sample clears
+the valid bits of the operand and product pipeline, the result buffer, the
+kick queue, the pass counters and the word index. The first product of each
+pass loads its accumulator instead of adding to it, and the residual store is
+refilled by shifting, so that nothing of the abandoned sample reaches the new
+one. The abandoned sample has started
 no corrector update, so it sends no setpoint and changes no state or
 prediction. A tick that comes while the engine is initializing, while a
 sample with complete input is still running, or while an initialization pass
@@ -333,8 +343,8 @@ Cycle budget
 ~~~~~~~~~~~~
 
 With one BPM word a cycle and ``setpoint_ready`` held high, a sample takes
-about 1,505 cycles from tick to idle (limit 1,550), and the last setpoint
-follows the last BPM word by about 610 cycles (limit 850). The testbench's
+about 1,515 cycles from tick to idle (limit 1,550), and the last setpoint
+follows the last BPM word by about 620 cycles (limit 850). The testbench's
 workload run measures both.
 
 .. list-table::
@@ -351,14 +361,16 @@ workload run measures both.
    * - pipeline from word to accumulator
      - 7
    * - last corrector updates, 8 correctors
-     - about 26
+     - about 34
    * - model sweep, 18 passes of 40
      - 720
    * - last write-back, 8 BPMs
-     - about 31
+     - about 33
 
-A gap in the BPM stream delays the sample by its length, up to the point at
-which the input is complete. Setpoint backpressure stalls the corrector unit
+A gap among the x words delays the sample by its length. A gap among the y
+words delays it only by what exceeds about 50 cycles, because passes 1 to 4
+run on while the y words arrive, and their results wait in the accumulators,
+the result buffer and the kick queue. Setpoint backpressure stalls the corrector unit
 once the FIFO is full. A finished pass then waits in the accumulators until
 the result buffer is free, so the controller sweep stalls at the start of its
 next pass, and the model sweep starts later by the same time. Neither stream's backpressure changes a result.
@@ -388,8 +400,12 @@ accesses never wait for the engine.
   No write-back or initialization update starts during it, and ``bpm_ready``
   is low in its first, third and fourth cycles.
 
-The longest wait is about one model sweep, 720 ``clk`` cycles on the state
-SRAM, or one initialization pass of about 460 cycles on the orbit SRAM. A
+The longest wait on the orbit SRAM is one initialization pass, about 460
+``clk`` cycles. On the state SRAM it is about 750 cycles with
+``setpoint_ready`` high (the last corrector updates and the model sweep). With
+setpoint backpressure the corrector unit's windows can follow each other with
+no free cycle, so an access can then wait until the model sweep of that
+sample ends. A
 coefficient access waits at most two cycles during a sweep. A granted write
 completes one cycle after its grant, a read three cycles after it, and a
 reference write four cycles after it. A coefficient access enables only the
