@@ -202,8 +202,9 @@ coefficient register of its own.
 
 The word index ``w`` counts the words that a sweep issues. A gap in the BPM
 stream or a stall holds it. It restarts at 0 at the start of every sample,
-including one that abandons the sample before it, at 720 at the start of the
-model sweep, and at 0 on a core reset. In controller pass 0, word ``i`` is
+including one that abandons the sample before it, and on a core reset. The
+controller sweep issues exactly 720 words, so the model sweep starts at word
+720. In controller pass 0, word ``i`` is
 issued by x word ``i``, and its row is read from a register a fixed number of
 cycles after the word is accepted, so an AHB access can take the free cycle
 of a phase 2 word in pass 0 as in any other pass.
@@ -343,7 +344,7 @@ Cycle budget
 ~~~~~~~~~~~~
 
 With one BPM word a cycle and ``setpoint_ready`` held high, a sample takes
-about 1,515 cycles from tick to idle (limit 1,550), and the last setpoint
+about 1,525 cycles from tick to idle (limit 1,550), and the last setpoint
 follows the last BPM word by about 620 cycles (limit 850). The testbench's
 workload run measures both.
 
@@ -352,6 +353,8 @@ workload run measures both.
 
    * - Phase
      - Cycles
+   * - tick to the first word
+     - 2
    * - x input and controller pass 0
      - 72
    * - passes 1 to 4, y input in parallel
@@ -361,9 +364,9 @@ workload run measures both.
    * - pipeline from word to accumulator
      - 7
    * - last corrector updates, 8 correctors
-     - about 34
-   * - model sweep, 18 passes of 40
-     - 720
+     - about 39
+   * - model sweep, 18 passes of 40, and its pipeline
+     - 727
    * - last write-back, 8 BPMs
      - about 33
 

@@ -85,6 +85,7 @@ module fofb_access_port (
   logic       register_access;
   logic       register_write;
   logic       register_read;
+  logic       memory_read_done;
   logic [3:0] register_index;
 
   assign register_access = (state == DECODE) && req_synced && (host_mem_addr[15:6] == 10'd0);
@@ -204,11 +205,11 @@ module fofb_access_port (
   end
 
   // Load read data for the fabric side
+  assign memory_read_done = (state == MEMORY_BUSY) && host_mem_done && req_synced && !host_mem_write;
+
   always_ff @(posedge clk) begin
-    if (register_read) begin
-      held_rdata <= register_rdata;
-    end else if (state == MEMORY_BUSY && host_mem_done && req_synced && !host_mem_write) begin
-      held_rdata <= host_mem_rdata;
+    if (register_read || memory_read_done) begin
+      held_rdata <= register_read ? register_rdata : host_mem_rdata;
     end
   end
 

@@ -1,24 +1,26 @@
 // Corrector unit
 
-module fofb_corrector_unit (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               sample_start,
-  input  logic               input_done,
-  input  logic [3:0]         kick_count,
-  input  logic signed [17:0] kick,
-  output logic               kick_take,
-  input  logic               setpoint_room,
-  output logic               setpoint_reserve,
-  output logic               setpoint_push,
-  output logic [31:0]        setpoint_word,
-  output logic               state_valid,
-  output logic               state_write,
-  output logic [7:0]         state_address,
-  output logic [63:0]        state_wdata,
-  output logic               state_owning,
-  input  logic [63:0]        state_read,
-  output logic               updates_done
+module fofb_corrector_unit #(
+  parameter int LANES = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       sample_start,
+  input  logic                       input_done,
+  input  logic [$clog2(LANES+1)-1:0] kick_count,
+  input  logic signed [17:0]         kick,
+  output logic                       kick_take,
+  input  logic                       setpoint_room,
+  output logic                       setpoint_reserve,
+  output logic                       setpoint_push,
+  output logic [31:0]                setpoint_word,
+  output logic                       state_valid,
+  output logic                       state_write,
+  output logic [7:0]                 state_address,
+  output logic [63:0]                state_wdata,
+  output logic                       state_owning,
+  input  logic [63:0]                state_read,
+  output logic                       updates_done
 );
 
   localparam int CORRECTORS = 80;
@@ -114,7 +116,7 @@ module fofb_corrector_unit (
   // holds the state SRAM while it waits for the setpoint FIFO.
   assign kick_claimed = |stage[3:0];
   assign start = (slot == 2'd0) & input_done & (start_index != 7'(CORRECTORS)) & setpoint_room
-               & (kick_count > {3'b0, kick_claimed});
+               & (kick_count > $bits(kick_count)'(kick_claimed));
 
   assign setpoint_reserve = start;
   assign kick_take        = stage[3];

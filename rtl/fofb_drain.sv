@@ -1,61 +1,65 @@
 // Drain
 
-module fofb_drain (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               scan_en,
-  input  logic               flush,
-  input  logic               pass_end,
-  input  logic [479:0]       accumulators,
-  input  logic [4:0]         ctrl_shift,
-  input  logic [4:0]         model_shift,
-  output logic [3:0]         kick_count,
-  output logic signed [17:0] kick,
-  input  logic               kick_take,
-  output logic               item_valid,
-  output logic [7:0]         item_number,
-  output logic [23:0]        item_value,
-  input  logic               item_take,
-  output logic               buffer_empty,
-  output logic               drain_finished
+module fofb_drain #(
+  parameter int LANES = 8
+) (
+  input  logic                       clk,
+  input  logic                       rst_n,
+  input  logic                       scan_en,
+  input  logic                       flush,
+  input  logic                       pass_end,
+  input  logic [LANES*40-1:0]        accumulators,
+  input  logic [4:0]                 ctrl_shift,
+  input  logic [4:0]                 model_shift,
+  output logic [$clog2(LANES+1)-1:0] kick_count,
+  output logic signed [17:0]         kick,
+  input  logic                       kick_take,
+  output logic                       item_valid,
+  output logic [7:0]                 item_number,
+  output logic [23:0]                item_value,
+  input  logic                       item_take,
+  output logic                       buffer_empty,
+  output logic                       drain_finished
 );
 
-  localparam int LANES       = 12;
-  localparam int KICK_DEPTH  = 12;
-  localparam int LAST_PASS   = 6;
-  localparam int TOTAL_PASSES = 19;
+  localparam int KICK_DEPTH     = LANES;
+  localparam int CONTROL_PASSES = 80 / LANES;
+  localparam int TOTAL_PASSES   = CONTROL_PASSES + 144 / LANES;
+  localparam int INDEX_BITS     = $clog2(LANES);
+  localparam int COUNT_BITS     = $clog2(LANES + 1);
+  localparam int PASS_BITS      = $clog2(TOTAL_PASSES + 1);
 
-  logic                complete;
-  logic                capture;
-  logic                capture_clock;
-  logic signed [39:0]  buffer [LANES];
-  logic [4:0]          passes_captured;
-  logic [7:0]          model_base;
-  logic [3:0]          buffer_count;
-  logic [3:0]          read_index;
-  logic                buffer_model;
-  logic [7:0]          buffer_base;
-  logic                take_entry;
-  logic signed [39:0]  entry;
-  logic [4:0]          entry_shift;
-  logic [31:0]         entry_low;
-  logic                shifted_valid;
-  logic                shifted_model;
-  logic [7:0]          shifted_number;
-  logic signed [39:0]  shifted;
-  logic                shifted_round;
-  logic                shifted_leaving;
-  logic signed [39:0]  rounded;
-  logic [23:0]         saturated;
-  logic                result_valid;
-  logic                result_model;
-  logic [7:0]          result_number;
-  logic [23:0]         result;
-  logic                result_leaving;
-  logic                kick_push;
-  logic signed [17:0]  kicks [KICK_DEPTH];
-  logic [3:0]          write_pointer;
-  logic [3:0]          read_pointer;
+  logic                  complete;
+  logic                  capture;
+  logic                  capture_clock;
+  logic signed [39:0]    buffer [LANES];
+  logic [PASS_BITS-1:0]  passes_captured;
+  logic [7:0]            model_base;
+  logic [COUNT_BITS-1:0] buffer_count;
+  logic [INDEX_BITS-1:0] read_index;
+  logic                  buffer_model;
+  logic [7:0]            buffer_base;
+  logic                  take_entry;
+  logic signed [39:0]    entry;
+  logic [4:0]            entry_shift;
+  logic [31:0]           entry_low;
+  logic                  shifted_valid;
+  logic                  shifted_model;
+  logic [7:0]            shifted_number;
+  logic signed [39:0]    shifted;
+  logic                  shifted_round;
+  logic                  shifted_leaving;
+  logic signed [39:0]    rounded;
+  logic [23:0]           saturated;
+  logic                  result_valid;
+  logic                  result_model;
+  logic [7:0]            result_number;
+  logic [23:0]           result;
+  logic                  result_leaving;
+  logic                  kick_push;
+  logic signed [17:0]    kicks [KICK_DEPTH];
+  logic [INDEX_BITS-1:0] write_pointer;
+  logic [INDEX_BITS-1:0] read_pointer;
 
   // Capture the accumulators once the buffer is empty
   // A finished pass waits in the accumulators while the buffer still holds
@@ -102,31 +106,28 @@ module fofb_drain (
       read_index      <= '0;
       buffer_model    <= 1'b0;
       buffer_base     <= '0;
-    end else if (capture) begin
-      passes_captured <= passes_captured + 5'd1;
-      read_index      <= '0;
-      buffer_model    <= passes_captured > 5'(LAST_PASS);
-      buffer_base     <= model_base;
-      if (passes_captured > 5'(LAST_PASS)) begin
-        model_base <= model_base + 8'(LANES);
+    end else begin
+      if (capture) begin
+        passes_captured <= passes_captured + PASS_BITS'(1);
+        buffer_model    <= passes_captured >= PASS_BITS'(CONTROL_PASSES);
+        buffer_base     <= model_base;
+        if (passes_captured >= PASS_BITS'(CONTROL_PASSES)) begin
+          model_base <= model_base + 8'(LANES);
+        end
       end
-      // Drop the lanes of correctors 80 to 83
-      if (passes_captured == 5'(LAST_PASS)) begin
-        buffer_count <= 4'd8;
-      end else begin
-        buffer_count <= 4'(LANES);
+      // Fill on a capture and empty one entry a cycle, never both at once
+      if (capture | take_entry) begin
+        buffer_count <= capture ? COUNT_BITS'(LANES) : buffer_count - COUNT_BITS'(1);
+        read_index   <= capture ? '0 : read_index + INDEX_BITS'(1);
       end
-    end else if (take_entry) begin
-      buffer_count <= buffer_count - 4'd1;
-      read_index   <= read_index + 4'd1;
     end
   end
 
-  assign buffer_empty   = buffer_count == 4'd0;
-  assign drain_finished = (passes_captured == 5'(TOTAL_PASSES)) & buffer_empty & ~shifted_valid & ~result_valid;
+  assign buffer_empty   = buffer_count == '0;
+  assign drain_finished = (passes_captured == PASS_BITS'(TOTAL_PASSES)) & buffer_empty & ~shifted_valid & ~result_valid;
 
   // Advance the drain stages
-  assign result_leaving  = result_valid & (result_model ? item_take : (kick_count != 4'(KICK_DEPTH)));
+  assign result_leaving  = result_valid & (result_model ? item_take : (kick_count != COUNT_BITS'(KICK_DEPTH)));
   assign shifted_leaving = shifted_valid & (~result_valid | result_leaving);
   assign take_entry      = ~buffer_empty & (~shifted_valid | shifted_leaving);
 
@@ -156,7 +157,7 @@ module fofb_drain (
   always_comb begin
     entry = buffer[0];
     for (int lane = 1; lane < LANES; lane++) begin
-      if (read_index == 4'(lane)) begin
+      if (read_index == INDEX_BITS'(lane)) begin
         entry = buffer[lane];
       end
     end
@@ -222,12 +223,12 @@ module fofb_drain (
       write_pointer <= '0;
       read_pointer  <= '0;
     end else begin
-      kick_count <= kick_count + 4'(kick_push) - 4'(kick_take);
+      kick_count <= kick_count + COUNT_BITS'(kick_push) - COUNT_BITS'(kick_take);
       if (kick_push) begin
-        write_pointer <= (write_pointer == 4'(KICK_DEPTH - 1)) ? 4'd0 : write_pointer + 4'd1;
+        write_pointer <= (write_pointer == INDEX_BITS'(KICK_DEPTH - 1)) ? '0 : write_pointer + INDEX_BITS'(1);
       end
       if (kick_take) begin
-        read_pointer <= (read_pointer == 4'(KICK_DEPTH - 1)) ? 4'd0 : read_pointer + 4'd1;
+        read_pointer <= (read_pointer == INDEX_BITS'(KICK_DEPTH - 1)) ? '0 : read_pointer + INDEX_BITS'(1);
       end
     end
   end
@@ -241,7 +242,7 @@ module fofb_drain (
   always_comb begin
     kick = kicks[0];
     for (int slot = 1; slot < KICK_DEPTH; slot++) begin
-      if (read_pointer == 4'(slot)) begin
+      if (read_pointer == INDEX_BITS'(slot)) begin
         kick = kicks[slot];
       end
     end

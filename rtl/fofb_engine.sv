@@ -32,7 +32,7 @@ module fofb_engine (
   output logic [7:0]  scan_out
 );
 
-  localparam int LANES = 12;
+  localparam int LANES = 8;
 
   // Core reset
   logic core_rst_n;
@@ -113,17 +113,20 @@ module fofb_engine (
   logic        writeback_idle;
 
   // Sweeps
-  logic        issue_valid;
-  logic [9:0]  issue_row;
+  logic        row_read;
+  logic        row_second;
+  logic [9:0]  row_address;
   logic        take_valid;
   logic        take_first;
   logic        take_last;
   logic        take_from_store;
   logic        take_from_state;
-  logic [3:0]  take_y_lane;
+  logic        take_plane_y;
+  logic [1:0]  take_phase;
   logic        take_rotate_x;
   logic        take_rotate_y;
-  logic [LANES*16-1:0] coefficients;
+  logic [LANES*24-1:0] capture_words;
+  logic [63:0] hold_words;
   logic signed [17:0] head_x;
   logic signed [17:0] head_y;
   logic [LANES*40-1:0] accumulators;
@@ -132,7 +135,7 @@ module fofb_engine (
   logic        drain_finished;
 
   // Corrector unit and state SRAM
-  logic [3:0]  kick_count;
+  logic [$clog2(LANES+1)-1:0] kick_count;
   logic signed [17:0] kick;
   logic        kick_take;
   logic        setpoint_room;
@@ -243,7 +246,9 @@ module fofb_engine (
   );
 
   // Sequencer
-  fofb_sequencer u_sequencer (
+  fofb_sequencer #(
+    .LANES (LANES)
+  ) u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .ctrl_enable      (ctrl_enable),
@@ -269,14 +274,16 @@ module fofb_engine (
     .y_stored         (y_stored),
     .sample_start     (sample_start),
     .flush            (flush),
-    .issue_valid      (issue_valid),
-    .issue_row        (issue_row),
+    .row_read         (row_read),
+    .row_second       (row_second),
+    .row_address      (row_address),
     .take_valid       (take_valid),
     .take_first       (take_first),
     .take_last        (take_last),
     .take_from_store  (take_from_store),
     .take_from_state  (take_from_state),
-    .take_y_lane      (take_y_lane),
+    .take_plane_y     (take_plane_y),
+    .take_phase       (take_phase),
     .take_rotate_x    (take_rotate_x),
     .take_rotate_y    (take_rotate_y),
     .model_read       (model_read),
@@ -356,21 +363,25 @@ module fofb_engine (
   );
 
   // Coefficient memory and matrix array
-  fofb_coef_memory u_coef_memory (
-    .clk          (clk),
-    .rst_n        (core_rst_n),
-    .scan_en      (scan_en),
-    .issue_valid  (issue_valid),
-    .issue_row    (issue_row),
-    .host_request (coef_request),
-    .host_write   (host_mem_write),
-    .host_macro   (host_mem_addr[14:12]),
-    .host_row     (host_mem_addr[11:2]),
-    .host_wdata   (host_mem_wdata),
-    .host_grant   (coef_grant),
-    .host_done    (coef_done),
-    .host_rdata   (coef_host_rdata),
-    .coefficients (coefficients)
+  fofb_coef_memory #(
+    .LANES (LANES)
+  ) u_coef_memory (
+    .clk           (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .row_read      (row_read),
+    .row_second    (row_second),
+    .row_address   (row_address),
+    .host_request  (coef_request),
+    .host_write    (host_mem_write),
+    .host_macro    (host_mem_addr[14:12]),
+    .host_row      (host_mem_addr[11:2]),
+    .host_wdata    (host_mem_wdata),
+    .host_grant    (coef_grant),
+    .host_done     (coef_done),
+    .host_rdata    (coef_host_rdata),
+    .capture_words (capture_words),
+    .hold_words    (hold_words)
   );
 
   fofb_matrix_array #(
@@ -379,7 +390,8 @@ module fofb_engine (
     .clk             (clk),
     .rst_n           (core_rst_n),
     .flush           (flush),
-    .coefficients    (coefficients),
+    .capture_words   (capture_words),
+    .hold_words      (hold_words),
     .residual        (residual),
     .store_x         (head_x),
     .store_y         (head_y),
@@ -389,13 +401,16 @@ module fofb_engine (
     .take_last       (take_last),
     .take_from_store (take_from_store),
     .take_from_state (take_from_state),
-    .take_y_lane     (take_y_lane),
+    .take_plane_y    (take_plane_y),
+    .take_phase      (take_phase),
     .accumulators    (accumulators),
     .pass_end        (pass_end)
   );
 
   // Drain
-  fofb_drain u_drain (
+  fofb_drain #(
+    .LANES (LANES)
+  ) u_drain (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
@@ -416,7 +431,9 @@ module fofb_engine (
   );
 
   // Corrector unit, state SRAM and setpoint output
-  fofb_corrector_unit u_corrector_unit (
+  fofb_corrector_unit #(
+    .LANES (LANES)
+  ) u_corrector_unit (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .sample_start     (sample_start),

@@ -3,23 +3,38 @@
 module fofb_mac_lane (
   input  logic               clk,
   input  logic               rst_n,
-  input  logic signed [15:0] coefficient,
-  input  logic signed [17:0] operand_x,
-  input  logic signed [17:0] operand_y,
-  input  logic               select_y,
+  input  logic [47:0]        slots,
+  input  logic [1:0]         phase,
+  input  logic               select,
+  input  logic signed [17:0] operand,
   input  logic               operand_valid,
   input  logic               operand_first,
   output logic signed [39:0] accumulator
 );
 
-  logic signed [17:0] operand;
+  logic signed [15:0] coefficient;
+  logic signed [15:0] chosen;
   logic signed [33:0] product;
   logic               product_valid;
   logic               product_first;
   logic signed [39:0] accumulator_base;
 
-  // Pick the plane of this lane
-  assign operand = select_y ? operand_y : operand_x;
+  // Pick the slot of this word's phase
+  always_comb begin
+    chosen = slots[15:0];
+    if (phase == 2'd1) begin
+      chosen = slots[31:16];
+    end
+    if (phase == 2'd2) begin
+      chosen = slots[47:32];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (select) begin
+      coefficient <= chosen;
+    end
+  end
 
   // Register the product
   always_ff @(posedge clk) begin

@@ -1,12 +1,13 @@
 // Matrix array
 
 module fofb_matrix_array #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
   input  logic                    flush,
-  input  logic [LANES*16-1:0]     coefficients,
+  input  logic [LANES*24-1:0]     capture_words,
+  input  logic [63:0]             hold_words,
   input  logic signed [17:0]      residual,
   input  logic signed [17:0]      store_x,
   input  logic signed [17:0]      store_y,
@@ -16,14 +17,21 @@ module fofb_matrix_array #(
   input  logic                    take_last,
   input  logic                    take_from_store,
   input  logic                    take_from_state,
-  input  logic [3:0]              take_y_lane,
+  input  logic                    take_plane_y,
+  input  logic [1:0]              take_phase,
   output logic [LANES*40-1:0]     accumulators,
   output logic                    pass_end
 );
 
-  logic signed [17:0] operand_x;
-  logic signed [17:0] operand_y;
-  logic [LANES-1:0]   select_y;
+  localparam int ROW_LANES  = LANES / 2;
+  localparam int ROW_MACROS = 3 * LANES / 8;
+  localparam int ROW_SLOTS  = 2 * ROW_MACROS;
+
+  logic signed [17:0] taken;
+  logic               taken_valid;
+  logic               taken_first;
+  logic               taken_last;
+  logic [1:0]         taken_phase;
   logic               operand_valid;
   logic               operand_first;
   logic               operand_last;
@@ -33,15 +41,25 @@ module fofb_matrix_array #(
   always_ff @(posedge clk) begin
     if (take_valid) begin
       if (take_from_state) begin
-        operand_x <= state;
+        taken <= state;
       end else if (take_from_store) begin
-        operand_x <= store_x;
+        taken <= take_plane_y ? store_y : store_x;
       end else begin
-        operand_x <= residual;
+        taken <= residual;
       end
-      operand_y <= store_y;
-      for (int lane = 0; lane < LANES; lane++) begin
-        select_y[lane] <= 4'(lane) >= take_y_lane;
+      taken_phase <= take_phase;
+    end
+  end
+
+  // Copy the operand into each lane row
+  // The copy waits for the lanes to register their coefficients, one cycle
+  // after the capture of the coefficient row, and halves the operand's fan-out.
+  for (genvar row = 0; row < 2; row++) begin : gen_row
+    logic signed [17:0] operand;
+
+    always_ff @(posedge clk) begin
+      if (taken_valid) begin
+        operand <= taken;
       end
     end
   end
@@ -49,29 +67,57 @@ module fofb_matrix_array #(
   // Carry valid, first and last with the operand
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      taken_valid   <= 1'b0;
+      taken_first   <= 1'b0;
+      taken_last    <= 1'b0;
       operand_valid <= 1'b0;
       operand_first <= 1'b0;
       operand_last  <= 1'b0;
       product_last  <= 1'b0;
       pass_end      <= 1'b0;
     end else begin
-      operand_valid <= take_valid;
-      operand_first <= take_valid & take_first;
-      operand_last  <= take_valid & take_last;
+      taken_valid   <= take_valid;
+      taken_first   <= take_valid & take_first;
+      taken_last    <= take_valid & take_last;
+      operand_valid <= taken_valid;
+      operand_first <= taken_first;
+      operand_last  <= taken_last & ~flush;
       product_last  <= operand_last & ~flush;
       pass_end      <= product_last & ~flush;
     end
   end
 
   // Instance the lanes
+  // A lane at position r of its row takes slot p * ROW_LANES + r of the two
+  // rows that three words fill. Slots past the first row come from the
+  // capture registers, which then hold the second row, and slots of the first
+  // row in phase 1 come from the hold register of the row's last macro.
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
+    localparam int ROW      = lane / ROW_LANES;
+    localparam int POSITION = lane % ROW_LANES;
+
+    logic [47:0] slots;
+
+    for (genvar phase = 0; phase < 3; phase++) begin : gen_phase
+      localparam int INDEX = phase * ROW_LANES + POSITION;
+      localparam int SLOT  = INDEX % ROW_SLOTS;
+      localparam int MACRO = ROW * ROW_MACROS + SLOT / 2;
+      localparam bit HELD  = (INDEX < ROW_SLOTS) && (phase == 1);
+
+      if (HELD) begin : gen_hold
+        assign slots[phase*16 +: 16] = hold_words[ROW*32 + (SLOT % 2)*16 +: 16];
+      end else begin : gen_capture
+        assign slots[phase*16 +: 16] = capture_words[MACRO*32 + (SLOT % 2)*16 +: 16];
+      end
+    end
+
     fofb_mac_lane u_mac_lane (
       .clk           (clk),
       .rst_n         (rst_n),
-      .coefficient   (coefficients[lane*16 +: 16]),
-      .operand_x     (operand_x),
-      .operand_y     (operand_y),
-      .select_y      (select_y[lane]),
+      .slots         (slots),
+      .phase         (taken_phase),
+      .select        (taken_valid),
+      .operand       (gen_row[ROW].operand),
       .operand_valid (operand_valid),
       .operand_first (operand_first),
       .accumulator   (accumulators[lane*40 +: 40])

@@ -131,15 +131,11 @@ module fofb_orbit_arbiter (
       pending_valid <= 1'b0;
     end else begin
       phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
-      if (item_take) begin
-        current_valid <= 1'b1;
-      end else if (write_prediction) begin
-        current_valid <= 1'b0;
+      if (item_take || write_prediction) begin
+        current_valid <= item_take;
       end
-      if (write_prediction) begin
-        pending_valid <= 1'b1;
-      end else if (write_target) begin
-        pending_valid <= 1'b0;
+      if (write_prediction || write_target) begin
+        pending_valid <= write_prediction;
       end
     end
   end

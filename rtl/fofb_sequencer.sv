@@ -1,6 +1,8 @@
 // Engine sequencer
 
-module fofb_sequencer (
+module fofb_sequencer #(
+  parameter int LANES = 8
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        ctrl_enable,
@@ -26,14 +28,16 @@ module fofb_sequencer (
   input  logic        y_stored,
   output logic        sample_start,
   output logic        flush,
-  output logic        issue_valid,
-  output logic [9:0]  issue_row,
+  output logic        row_read,
+  output logic        row_second,
+  output logic [9:0]  row_address,
   output logic        take_valid,
   output logic        take_first,
   output logic        take_last,
   output logic        take_from_store,
   output logic        take_from_state,
-  output logic [3:0]  take_y_lane,
+  output logic        take_plane_y,
+  output logic [1:0]  take_phase,
   output logic        take_rotate_x,
   output logic        take_rotate_y,
   output logic        model_read,
@@ -49,22 +53,25 @@ module fofb_sequencer (
   output logic [7:0]  init_state_entry
 );
 
-  localparam int RESIDUALS       = 72;
-  localparam int MODEL_LENGTH    = 40;
-  localparam int CONTROL_PASSES  = 7;
-  localparam int MODEL_PASSES    = 12;
-  localparam int BPMS            = 144;
-  localparam int CORRECTORS      = 80;
-  localparam int LANES           = 12;
+  localparam int RESIDUALS      = 72;
+  localparam int MODEL_LENGTH   = 40;
+  localparam int BPMS           = 144;
+  localparam int CORRECTORS     = 80;
+  localparam int CONTROL_PASSES = CORRECTORS / LANES;
+  localparam int X_PASSES       = CONTROL_PASSES / 2;
+  localparam int MODEL_PASSES   = BPMS / LANES;
+  localparam int CONTROL_BITS   = $clog2(CONTROL_PASSES + 1);
+  localparam int MODEL_BITS     = $clog2(MODEL_PASSES + 1);
 
-  // Operand flags from row issue to operand register
+  // Operand flags from word issue to operand register
   typedef struct packed {
     logic       valid;
     logic       first;
     logic       last;
     logic       from_store;
     logic       from_state;
-    logic [3:0] y_lane;
+    logic       plane_y;
+    logic [1:0] phase;
     logic       rotate_x;
     logic       rotate_y;
   } take_t;
@@ -82,11 +89,13 @@ module fofb_sequencer (
 
   logic        pass0_done;
   logic        y_complete;
-  logic [2:0]  control_pass;
-  logic [3:0]  model_pass;
+  logic [CONTROL_BITS-1:0] control_pass;
+  logic [MODEL_BITS-1:0]   model_pass;
   logic        model_plane;
   logic [6:0]  pass_index;
-  logic [9:0]  sweep_row;
+  logic [8:0]  word_group;
+  logic [1:0]  word_phase;
+  logic        y_pass;
   logic        control_active;
   logic        control_issue;
   logic        model_active;
@@ -97,6 +106,7 @@ module fofb_sequencer (
   take_t       take_row;
   take_t       take_operand;
   logic [9:0]  row_next;
+  logic [9:0]  issue_row;
 
   logic [7:0]  init_number;
   logic [6:0]  init_state_count;
@@ -151,7 +161,7 @@ module fofb_sequencer (
   end
 
   // Track the sample
-  assign sample_finish = sample_busy & (model_pass == 4'(MODEL_PASSES)) & drain_finished & writeback_idle;
+  assign sample_finish = sample_busy & (model_pass == MODEL_BITS'(MODEL_PASSES)) & drain_finished & writeback_idle;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -229,41 +239,36 @@ module fofb_sequencer (
     end
   end
 
-  // Issue sweep rows
-  // Pass 0 follows the x words. Passes 1 to 6 and the model sweep take one
-  // row a cycle from the row counter and start only on an empty result buffer.
-  assign control_active = sample_busy & pass0_done & (control_pass != 3'(CONTROL_PASSES));
+  // Issue sweep words
+  // Pass 0 follows the x words. Passes 1 to 9 and the model sweep take one
+  // word a cycle and start only on an empty result buffer. The first pass on
+  // y residuals also waits until all of them are stored.
+  assign y_pass         = control_pass >= CONTROL_BITS'(X_PASSES);
+  assign control_active = sample_busy & pass0_done & (control_pass != CONTROL_BITS'(CONTROL_PASSES));
   assign control_issue  = control_active
-                        & ((pass_index != 7'd0) | (buffer_empty & ((control_pass != 3'd3) | y_complete)));
-  assign model_active   = sample_busy & (control_pass == 3'(CONTROL_PASSES)) & updates_done
-                        & (model_pass != 4'(MODEL_PASSES));
+                        & ((pass_index != 7'd0)
+                           | (buffer_empty & ((control_pass != CONTROL_BITS'(X_PASSES)) | y_complete)));
+  assign model_active   = sample_busy & (control_pass == CONTROL_BITS'(CONTROL_PASSES)) & updates_done
+                        & (model_pass != MODEL_BITS'(MODEL_PASSES));
   assign model_issue    = model_active & ((pass_index != 7'd0) | buffer_empty);
   assign pass_last      = control_active ? (pass_index == 7'(RESIDUALS - 1))
                                          : (pass_index == 7'(MODEL_LENGTH - 1));
 
   always_comb begin
-    take_next          = '0;
-    take_next.y_lane   = 4'(LANES);
-    row_next           = sweep_row;
+    take_next       = '0;
+    take_next.phase = word_phase;
     if (x_word_valid) begin
-      take_next.valid  = 1'b1;
-      take_next.first  = x_word_index == 7'd0;
-      take_next.last   = x_word_index == 7'(RESIDUALS - 1);
-      row_next         = {3'b0, x_word_index};
+      take_next.valid = 1'b1;
+      take_next.first = x_word_index == 7'd0;
+      take_next.last  = x_word_index == 7'(RESIDUALS - 1);
     end else if (control_issue) begin
       take_next.valid      = 1'b1;
       take_next.first      = pass_index == 7'd0;
       take_next.last       = pass_last;
       take_next.from_store = 1'b1;
-      take_next.rotate_x   = control_pass <= 3'd3;
-      take_next.rotate_y   = control_pass >= 3'd3;
-      case (control_pass)
-        3'd3:    take_next.y_lane = 4'd4;
-        3'd4,
-        3'd5,
-        3'd6:    take_next.y_lane = 4'd0;
-        default: take_next.y_lane = 4'(LANES);
-      endcase
+      take_next.plane_y    = y_pass;
+      take_next.rotate_x   = ~y_pass;
+      take_next.rotate_y   = y_pass;
     end else if (model_issue) begin
       take_next.valid      = 1'b1;
       take_next.first      = pass_index == 7'd0;
@@ -271,6 +276,9 @@ module fofb_sequencer (
       take_next.from_state = 1'b1;
     end
   end
+
+  // Read row 2n on phase 0 and row 2n + 1 on phase 1 of word group n
+  assign row_next = {word_group, word_phase == 2'd1};
 
   // Read the model states one cycle early
   // The state reaches the operand register through its own pin register, one
@@ -282,19 +290,17 @@ module fofb_sequencer (
     if (!rst_n) begin
       pass0_done   <= 1'b0;
       y_complete   <= 1'b0;
-      control_pass <= 3'd1;
+      control_pass <= CONTROL_BITS'(1);
       model_pass   <= '0;
       model_plane  <= 1'b0;
       pass_index   <= '0;
-      sweep_row    <= 10'(RESIDUALS);
     end else if (sample_start) begin
       pass0_done   <= 1'b0;
       y_complete   <= 1'b0;
-      control_pass <= 3'd1;
+      control_pass <= CONTROL_BITS'(1);
       model_pass   <= '0;
       model_plane  <= 1'b0;
       pass_index   <= '0;
-      sweep_row    <= 10'(RESIDUALS);
     end else begin
       if (y_stored) begin
         y_complete <= 1'b1;
@@ -303,17 +309,35 @@ module fofb_sequencer (
         pass0_done <= 1'b1;
       end
       if (control_issue || model_issue) begin
-        sweep_row  <= sweep_row + 10'd1;
         pass_index <= pass_last ? 7'd0 : pass_index + 7'd1;
       end
       if (control_issue && pass_last) begin
-        control_pass <= control_pass + 3'd1;
+        control_pass <= control_pass + CONTROL_BITS'(1);
       end
       if (model_issue && pass_last) begin
-        model_pass <= model_pass + 4'd1;
-        if (model_pass == 4'(MODEL_PASSES / 2 - 1)) begin
+        model_pass <= model_pass + MODEL_BITS'(1);
+        if (model_pass == MODEL_BITS'(MODEL_PASSES / 2 - 1)) begin
           model_plane <= 1'b1;
         end
+      end
+    end
+  end
+
+  // Count the words of the sweep in groups of three
+  // The controller sweep ends at word 720, the first word of the model sweep.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_group <= '0;
+      word_phase <= '0;
+    end else if (sample_start) begin
+      word_group <= '0;
+      word_phase <= '0;
+    end else if (take_next.valid) begin
+      if (word_phase == 2'd2) begin
+        word_group <= word_group + 9'd1;
+        word_phase <= 2'd0;
+      end else begin
+        word_phase <= word_phase + 2'd1;
       end
     end
   end
@@ -341,13 +365,16 @@ module fofb_sequencer (
     end
   end
 
-  assign issue_valid     = take_issue.valid;
+  assign row_read        = take_issue.valid & (take_issue.phase != 2'd2);
+  assign row_second      = take_issue.phase == 2'd1;
+  assign row_address     = issue_row;
   assign take_valid      = take_operand.valid;
   assign take_first      = take_operand.first;
   assign take_last       = take_operand.last;
   assign take_from_store = take_operand.from_store;
   assign take_from_state = take_operand.from_state;
-  assign take_y_lane     = take_operand.y_lane;
+  assign take_plane_y    = take_operand.plane_y;
+  assign take_phase      = take_operand.phase;
   assign take_rotate_x   = take_operand.valid & take_operand.rotate_x;
   assign take_rotate_y   = take_operand.valid & take_operand.rotate_y;
 

@@ -61,14 +61,10 @@ module fofb_state_arbiter (
       mask    <= 2'b11;
     end else if (model_read) begin
       address <= model_entry;
-    end else if (init_write) begin
-      address <= init_entry;
-      wdata   <= '0;
-      mask    <= 2'b11;
-    end else if (host_grant) begin
-      address <= host_entry;
-      wdata   <= {host_wdata, host_wdata};
-      mask    <= {host_half, ~host_half};
+    end else if (init_write || host_grant) begin
+      address <= init_write ? init_entry : host_entry;
+      wdata   <= init_write ? '0 : {host_wdata, host_wdata};
+      mask    <= init_write ? 2'b11 : {host_half, ~host_half};
     end
   end
 
