@@ -82,8 +82,9 @@ proc instances_of {master_name} {
 }
 
 # Number the coefficient macros
-# The macro index is the generate index inside the coefficient memory, so
-# macro m holds lanes 2m and 2m+1. Netlist names may escape the brackets.
+# The macro index is the generate index inside the coefficient memory.
+# Macros 0 to 2 serve lanes 0 to 3 and macros 3 to 5 lanes 4 to 7. Netlist
+# names may escape the brackets.
 set coef_pattern {coef_memory[./]gen_macro\\?\[([0-9]+)\\?\]}
 set coef_insts [instances_of $coef_master]
 if {[llength $coef_insts] != 6} {

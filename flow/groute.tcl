@@ -9,10 +9,13 @@ file mkdir $report_dir
 
 # Keep room for detailed routing
 # Metal2 and Metal3 keep the most in hand, since the cell pins and the SRAM
-# pin escapes crowd them.
-set_global_routing_layer_adjustment Metal2 0.65
+# pin escapes crowd them. The lane rows draw slots from all three macros of
+# their row, so Metal2 and Metal4 keep a little less than at 12 lanes, where
+# one track on one gcell edge of the lane rows was over.
+set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.15
 
 # The router writes its congestion report only when some gcell edge is over
 # capacity, so each route starts without one, and the last route's report

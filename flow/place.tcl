@@ -6,13 +6,16 @@ load_stage pdn
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 
-# Fence each lane pair at its macro
-# Lanes 2m and 2m+1 and the capture register of coefficient macro m are kept
-# in a band along that macro's pin edge, sized for the band's cells at the
-# lane density. The region is inclusive, so other cells may share it.
+# Fence the lane rows at their macros
+# Each macro row gets a strip along its pin edge for its capture, host read
+# and hold registers, and below it one band for each of its four lanes, west
+# to east, each sized for the lane's cells at the lane density. The regions
+# are inclusive, so other cells may share them.
 set lane_pattern {matrix_array[./]gen_lane\\?\[([0-9]+)\\?\]}
 set capture_pattern {coef_memory[./]gen_macro\\?\[([0-9]+)\\?\]}
+set hold_pattern {coef_memory[./]gen_row\\?\[([0-9]+)\\?\]}
 set lane_density 0.55
+set lanes_per_row 4
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -51,16 +54,22 @@ proc add_fanin {inst band} {
   }
 }
 
+# Name the bands
+# A band is capture_H for the registers at macro row H (0 north, 1 south),
+# or lane_L for lane L, which stands in row L / 4.
 array set band_of {}
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   if {[[$inst getMaster] isBlock]} {
-    if {[regexp $capture_pattern [$inst getName] -> band]} {
-      set coef_macro($band) $inst
+    if {[regexp $capture_pattern $name -> macro]} {
+      set coef_macro($macro) $inst
     }
-  } elseif {[regexp $lane_pattern [$inst getName] -> lane]} {
-    set band_of([$inst getName]) [expr {$lane / 2}]
-  } elseif {[regexp $capture_pattern [$inst getName] -> band]} {
-    set band_of([$inst getName]) $band
+  } elseif {[regexp $lane_pattern $name -> lane]} {
+    set band_of($name) lane_$lane
+  } elseif {[regexp $capture_pattern $name -> macro]} {
+    set band_of($name) capture_[expr {$macro / 3}]
+  } elseif {[regexp $hold_pattern $name -> row]} {
+    set band_of($name) capture_$row
   }
 }
 foreach name [array names band_of] {
@@ -85,29 +94,88 @@ foreach name [array names band_of] {
   set band_area($band) [expr {$band_area($band) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-foreach macro_index {0 1 2 3 4 5} {
-  if {![info exists coef_macro($macro_index)] || ![info exists band_cells($macro_index)]
-      || [llength $band_cells($macro_index)] < 500} {
-    error "place: too few lane cells found for coefficient macro $macro_index"
-  }
-  set box [$coef_macro($macro_index) getBBox]
-  set width [expr {double([$box dx]) / $dbu}]
-  set height [expr {ceil($band_area($macro_index) / $lane_density / $width / 3.78) * 3.78}]
-  set depth [expr {round(($pin_halo + $height) * $dbu)}]
-  set gap [expr {round($pin_halo * $dbu)}]
-  if {[$coef_macro($macro_index) getOrient] eq "R0"} {
-    set band [list [$box xMin] [expr {[$box yMin] - $depth}] [$box xMax] [expr {[$box yMin] - $gap}]]
+# Make a region of one band
+# The box runs from depth_low to depth_high away from the row's pin edge.
+proc band_region {band row x_low x_high depth_low depth_high} {
+  global block dbu pin_edge pin_side band_cells band_area
+  if {$pin_side($row) eq "south"} {
+    set box [list $x_low [expr {$pin_edge($row) - $depth_high}] $x_high [expr {$pin_edge($row) - $depth_low}]]
   } else {
-    set band [list [$box xMin] [expr {[$box yMax] + $gap}] [$box xMax] [expr {[$box yMax] + $depth}]]
+    set box [list $x_low [expr {$pin_edge($row) + $depth_low}] $x_high [expr {$pin_edge($row) + $depth_high}]]
   }
-  set region [odb::dbRegion_create $block lanes_$macro_index]
+  set region [odb::dbRegion_create $block $band]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$band
-  foreach inst $band_cells($macro_index) {
+  odb::dbBox_create $region {*}$box
+  foreach inst $band_cells($band) {
     $region addInst $inst
   }
-  puts [format "place: lane band %d, %d cells, %.0f um2, %.1f um deep" $macro_index \
-    [llength $band_cells($macro_index)] $band_area($macro_index) $height]
+  puts [format "place: band %s, %d cells, %.0f um2, %.1f to %.1f um from the pin edge" $band \
+    [llength $band_cells($band)] $band_area($band) [expr {double($depth_low) / $dbu}] \
+    [expr {double($depth_high) / $dbu}]]
+}
+
+foreach macro {0 1 2 3 4 5} {
+  if {![info exists coef_macro($macro)]} {
+    error "place: no coefficient macro $macro"
+  }
+}
+set row_height_dbu [expr {round(3.78 * $dbu)}]
+foreach row {0 1} {
+  set macros [list $coef_macro([expr {3 * $row}]) $coef_macro([expr {3 * $row + 1}]) $coef_macro([expr {3 * $row + 2}])]
+  set x_low [tcl::mathfunc::min {*}[lmap inst $macros {[$inst getBBox] xMin}]]
+  set x_high [tcl::mathfunc::max {*}[lmap inst $macros {[$inst getBBox] xMax}]]
+  set width [expr {double($x_high - $x_low) / $dbu}]
+  if {[[lindex $macros 0] getOrient] eq "R0"} {
+    set pin_side($row) south
+    set pin_edge($row) [[[lindex $macros 0] getBBox] yMin]
+  } else {
+    set pin_side($row) north
+    set pin_edge($row) [[[lindex $macros 0] getBBox] yMax]
+  }
+
+  # Lay the register strip along the pin edge
+  set band capture_$row
+  if {![info exists band_cells($band)] || [llength $band_cells($band)] < 200} {
+    error "place: too few capture and hold cells found for macro row $row"
+  }
+  set depth [expr {int(ceil($band_area($band) / $lane_density / $width / 3.78)) * $row_height_dbu}]
+  set strip_low [expr {round($pin_halo * $dbu)}]
+  set strip_high [expr {$strip_low + $depth}]
+  band_region $band $row $x_low $x_high $strip_low $strip_high
+
+  # Lay the lanes below it, west to east
+  for {set position 0} {$position < $lanes_per_row} {incr position} {
+    set band lane_[expr {$lanes_per_row * $row + $position}]
+    if {![info exists band_cells($band)] || [llength $band_cells($band)] < 500} {
+      error "place: too few cells found for $band"
+    }
+    set lane_low [expr {$x_low + round(($x_high - $x_low) * $position / double($lanes_per_row))}]
+    set lane_high [expr {$x_low + round(($x_high - $x_low) * ($position + 1) / double($lanes_per_row))}]
+    set lane_width [expr {double($lane_high - $lane_low) / $dbu}]
+    set depth [expr {int(ceil($band_area($band) / $lane_density / $lane_width / 3.78)) * $row_height_dbu}]
+    band_region $band $row $lane_low $lane_high $strip_high [expr {$strip_high + $depth}]
+    set band_end($row) [expr {$strip_high + $depth}]
+  }
+
+  # Keep the address columns free of band cells
+  # Each macro's address, control, clock and tied test pins lie within 32 um
+  # of its middle, and their wires and hold buffers cross the lane row there.
+  # A soft blockage keeps global placement out of that column and still
+  # lets legalization put buffers into it.
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+    set half [expr {round(24.0 * $dbu)}]
+    if {$pin_side($row) eq "south"} {
+      set column [list [expr {$middle - $half}] [expr {$pin_edge($row) - $band_end($row)}] \
+        [expr {$middle + $half}] $pin_edge($row)]
+    } else {
+      set column [list [expr {$middle - $half}] $pin_edge($row) \
+        [expr {$middle + $half}] [expr {$pin_edge($row) + $band_end($row)}]]
+    }
+    set blockage [odb::dbBlockage_create $block {*}$column]
+    $blockage setSoft
+  }
 }
 
 # Spread the cells
@@ -206,11 +274,12 @@ save_stage place
 write_verilog $layout_dir/place.v
 
 # Route globally to judge congestion
-# The adjustments follow what detailed routing on this kit needs, so the
-# overflow read here is the one that later matters.
-set_global_routing_layer_adjustment Metal2 0.65
+# The adjustments are those of the global routing stage, so the overflow
+# read here is the one that later matters.
+set_global_routing_layer_adjustment Metal2 0.6
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.15
 global_route -allow_congestion -congestion_report_file $report_dir/place_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
