@@ -39,7 +39,7 @@
     "inc": [],
     "data": [],
     "timescale": "1ns/1ps",
-    "seconds": 8,
+    "seconds": 12,
     "plusargs": [
       "+test=workload",
       "+test=registers",
@@ -50,7 +50,9 @@
       "+test=fabric_reset",
       "+test=reset_phases",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=coef_phases",
+      "+test=packing"
     ]
   },
   "spec": "doc/specification.rst",
