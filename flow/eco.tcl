@@ -15,8 +15,12 @@ set rules $platform_dir/rcx_patterns.rules
 set setup_target 0.0
 set hold_target 0.05
 
+# Count limit violations with the test ports out of case analysis, since
+# the router's timer gives constant nets no slew and sign-off times them
 proc limit_violations {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
   with_output_to_variable report {report_check_types -violators -max_slew -max_capacitance -max_fanout}
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   return [llength [regexp -all -inline -line {VIOLATED} $report]]
 }
 
@@ -34,7 +38,9 @@ if {$setup_before < $setup_target || $hold_before < $hold_target || $limits_befo
   remove_fillers
   global_route -start_incremental
   if {$limits_before > 0} {
-    repair_design
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design -case_ports
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
   if {$setup_before < $setup_target} {
     repair_timing -setup -setup_margin [expr {$setup_target + 0.02}]

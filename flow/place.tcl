@@ -185,6 +185,100 @@ foreach row {0 1} {
 set place_density 0.55
 global_placement -timing_driven -density $place_density
 
+# Tie constant inputs straight to tie cells
+# Timing-driven placement buffers the tie nets of unused resets into chains
+# of buffers and inverters. The router's timer gives constant nets no slew,
+# so no later repair would see a slow one, while sign-off times them. Each
+# input behind such a chain is tied directly instead, and repair_design below
+# spreads the tie cells over their loads.
+proc collect_tie_loads {net level} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal]} {
+        set output [$pin getNet]
+      }
+    }
+    if {$output eq "NULL" || [llength [$output getBTerms]] > 0} {
+      lappend loads [list $iterm $level]
+    } elseif {[regexp {^sg13g2_buf_} $master]} {
+      set next [[$inst findITerm X] getNet]
+      set loads [concat $loads [collect_tie_loads $next $level]]
+      lappend ::tie_chain $inst
+    } elseif {[regexp {^sg13g2_inv_} $master]} {
+      set next [[$inst findITerm Y] getNet]
+      set loads [concat $loads [collect_tie_loads $next [expr {1 - $level}]]]
+      lappend ::tie_chain $inst
+    } else {
+      lappend loads [list $iterm $level]
+    }
+  }
+  return $loads
+}
+
+set db [ord::get_db]
+set tie_master(1) [$db findMaster sg13g2_tiehi]
+set tie_master(0) [$db findMaster sg13g2_tielo]
+set tie_pin(1) L_HI
+set tie_pin(0) L_LO
+set retied 0
+set removed 0
+set ties {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in {sg13g2_tiehi sg13g2_tielo}} {
+    lappend ties $inst
+  }
+}
+foreach tie $ties {
+  set master [[$tie getMaster] getName]
+  set level [expr {$master eq "sg13g2_tiehi"}]
+  set net [[$tie findITerm $tie_pin($level)] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set ::tie_chain {}
+  set loads [collect_tie_loads $net $level]
+  if {[llength $::tie_chain] == 0} {
+    continue
+  }
+  lassign [$tie getLocation] x y
+  foreach load $loads {
+    lassign $load iterm load_level
+    if {![info exists tie_net($tie,$load_level)]} {
+      if {$load_level == $level} {
+        set tie_net($tie,$load_level) $net
+      } else {
+        set name [$tie getName]_opposite
+        set opposite [odb::dbInst_create $block $tie_master($load_level) $name]
+        $opposite setLocation $x $y
+        $opposite setPlacementStatus PLACED
+        set tie_net($tie,$load_level) [odb::dbNet_create $block ${name}_net]
+        [$opposite findITerm $tie_pin($load_level)] connect $tie_net($tie,$load_level)
+      }
+    }
+    $iterm disconnect
+    $iterm connect $tie_net($tie,$load_level)
+    incr retied
+  }
+  foreach inst [lsort -unique $::tie_chain] {
+    foreach iterm [$inst getITerms] {
+      set chain_net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $chain_net ne "NULL" && $chain_net ne $net} {
+        odb::dbNet_destroy $chain_net
+      }
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+puts "place: $retied inputs tied directly, $removed buffers and inverters of tie chains removed"
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 

@@ -11,7 +11,11 @@ file mkdir $report_dir
 estimate_parasitics -placement
 
 # Repair slew, load and fanout
-repair_design
+# The test ports leave case analysis for this repair, because the router's
+# timer gives constant nets no slew and sign-off times them all the same.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -case_ports
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup at the slow corner and hold at the fast one
 # Hold keeps 0.1 ns in hand, which the SRAM inputs need at sign-off.
