@@ -158,7 +158,8 @@ has not yet been made is marked open.
      - The capture and hold registers load only on the engine's reads,
        through a clock gate. AHB reads land in a host read register of each
        macro.
-     - bench run ``test=coef_access`` (TBD)
+     - bench run ``test=coef_phases`` (AHB reads and writes in pass 0 gaps
+       before words of every phase, and through whole samples)
    * - R13
      - The slot phase had no restart, so a sample abandoned after 40 x words
        left every later sample one slot off until a core reset, and pass 0
@@ -167,7 +168,9 @@ has not yet been made is marked open.
      - Row and phase follow from the word index ``w``, which restarts at
        every sample start, at the model sweep and at a core reset. Pass 0
        issues word ``i``.
-     - bench run ``test=word_index`` (TBD)
+     - bench runs ``test=stream`` (samples abandoned after 39, 40, 41 and 90
+       words, each followed by a checked sample) and ``test=core_reset``
+       (resets in the controller and model sweeps)
    * - R14
      - The east band was said to be too narrow for the upright state SRAM,
        and a turned SRAM's Metal4 supply pins run parallel to the Metal5
@@ -175,8 +178,8 @@ has not yet been made is marked open.
      - none in the design as built
      - The state SRAM is turned R270 and the orbit SRAM R90, and TopMetal1
        feeds both directly, as the specification's floorplan states.
-     - floorplan check in CI and sign-off ``grid`` and ``ir`` of the 8-lane
-       sign-off run (TBD)
+     - floorplan check in CI, and sign-off ``grid`` and ``ir`` of the 8-lane
+       sign-off run
    * - L1
      - The text restarted only the word index at an abandoning tick. A
        sample abandoned after 72 x and 40 y words would leave pass 0's kicks
@@ -186,7 +189,9 @@ has not yet been made is marked open.
        valid bits, result buffer, kick queue, pass counters and word index.
        The first product of a pass loads its accumulator, and the residual
        store refills by shifting.
-     - bench run ``test=word_index`` (TBD)
+     - bench run ``test=stream``, a sample abandoned after 72 x and 18 y
+       words, when pass 0's kicks wait in the kick queue and pass 1 is half
+       accumulated, then a checked sample
    * - L2
      - The interface said that in pass 0 a coefficient access waits for a
        cycle without an x word, which never comes while a source repeats a
@@ -195,7 +200,7 @@ has not yet been made is marked open.
      - The interface now says at most two cycles in every pass, and the
        specification says that pass 0 reads its row from a register a fixed
        time after the word.
-     - bench run ``test=coef_access`` (TBD)
+     - bench run ``test=coef_phases``
    * - L3
      - The budget's last corrector updates (26 cycles) and last write-back
        (31) were short by about 8 and 2 cycles, since the last state write
@@ -225,7 +230,8 @@ has not yet been made is marked open.
        1`` is captured, which gives lane 0 of word 1 the wrong slot.
      - low
      - The specification says it loads on the same edge and takes row ``2n``.
-     - every bench run with distinct coefficients in every slot
+     - bench run ``test=packing`` (one nonzero coefficient at each boundary
+       word) and every run, with distinct coefficients in every slot
    * - L7
      - A lane-count parameter without a layout for other counts lets two
        implementations differ.

@@ -470,14 +470,15 @@ Floorplan
 ---------
 
 The block is a rectangle, 1.4 wide to 1 high, sized for 52% utilization at the
-floorplan over the core less the keep-out. The synthesis at 8 lanes gives
-about 500,000 um2 of standard cells (an estimate until the RTL is frozen),
-and the eight macros take 1,013,997 um2, so the core must hold
-(500,000 + 1,013,997) / 0.52 = 2,911,500 um2 of free area plus the
-180 x 180 um keep-out, 2,943,900 um2 in all, about 2,030 x 1,450 um at 1.4 to
-1. The die adds 4.8 um at the sides and one row at the top and bottom. The
-floorplan script computes the outline from the netlist that it reads, rounded
-to the cell site and row grid, and the outline is frozen at RTL freeze.
+floorplan over the core less the keep-out. The synthesis of the frozen RTL
+gives 522,716 um2 of standard cells, and the eight macros take
+1,013,997 um2, so the core must hold (522,716 + 1,013,997) / 0.52 =
+2,955,217 um2 of free area plus the 180 x 180 um keep-out, 2,987,617 um2 in
+all. At 1.4 to 1, rounded up to the cell site (0.48 um) and the row
+(3.78 um), that is a core of 2,045.28 x 1,462.86 um. The die adds 4.8 um at
+the sides and one row at the top and bottom, 2,054.88 x 1,470.42 um
+(3,021,537 um2). The floorplan script computes the outline from the netlist
+that it reads, and the die area is held as a goal of sign-off.
 
 .. list-table::
    :header-rows: 1

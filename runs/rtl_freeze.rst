@@ -1,7 +1,57 @@
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``18a49de``, the last commit that changed
+Freeze at 8 lanes
+-----------------
+
+The size review of the 12-lane build moved the engine to 8 lanes, the lane
+count nearest the planned size (run record "First synthesis and sizing at 12
+lanes", section "Sizing at 8 lanes"), and that review is the reason for the
+RTL change after the first freeze. The RTL is frozen again at commit
+``c03ce36``, the last commit that changed ``rtl/``. The outline below is what
+the floorplan script derives from the synthesized netlist of that commit, and
+its die area is a goal of the sign-off configuration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12 lanes (``18a49de``)
+     - 8 lanes (``c03ce36``)
+   * - Standard cells, synthesized
+     - 35,509
+     - 29,129
+   * - Flip-flops
+     - 6,381
+     - 6,241
+   * - Standard-cell area, as the floorplan reads it
+     - 586,365 um2
+     - 522,716 um2
+   * - SRAM macro area
+     - 1,013,997 um2
+     - 1,013,997 um2
+   * - Core, width x height
+     - 2,086.56 x 1,493.10 um
+     - 2,045.28 x 1,462.86 um
+   * - Core area
+     - 3.115 mm2
+     - 2.992 mm2
+   * - Die, width x height
+     - 2,096.16 x 1,500.66 um
+     - 2,054.88 x 1,470.42 um
+   * - Die area
+     - 3,145,623 um2 (from the outline)
+     - 3,021,537 um2 (sign-off ``die_area_um2``)
+
+Synthesis reported, for the 8-lane RTL::
+
+  Note: [FLOW-040] 29137 cells, 6241 of them registers, area 1536587.8; the
+  clock of 9.71 ns is met with 0.21 ns to spare, by an estimate of the layout
+
+Freeze at 12 lanes
+------------------
+
+The RTL was first frozen at commit ``18a49de``, the last commit that changed
 ``rtl/``. From here on an RTL change needs a reason from a report, a review
 or a failing test, and gets a record here.
 

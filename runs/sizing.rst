@@ -232,3 +232,59 @@ The early sign-off run on this netlist passed its constraint checks (lock,
 constrained, sdc and exceptions, 16 exceptions covering 342 endpoints).
 Timing with wires, clock tree and parasitics was not run at this stage, and
 the 8, 9 and 10 lane counts were estimated and not synthesized.
+
+Sizing at 8 lanes
+-----------------
+
+The size review moved the engine to 8 lanes, the count that the figures above
+put nearest the planned 31,000 cells as placed, and the specification's
+limits moved with it to 1,550 cycles a sample and 850 cycles of latency. This
+is the reason for the RTL change after the first freeze. The RTL of commit
+``c03ce36`` was synthesized with ``make synth`` and ``make synth-units``, and
+placed and routed with ``make gds`` with the flow of commit ``87c2109``, in a
+build of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 12 lanes
+     - 8 lanes
+   * - Standard cells, synthesized
+     - 35,398
+     - 29,129
+   * - Flip-flops
+     - 6,380
+     - 6,241
+   * - Standard-cell area, synthesized (um2)
+     - 585,940
+     - 522,591
+   * - Standard cells, placed
+     - 40,651
+     - 34,028
+   * - Standard cells, routed, after the ECO stage
+     - 42,512
+     - 36,550
+   * - ``u_matrix_array``, cells (by unit)
+     - 19,530
+     - 13,615
+   * - ``u_coef_memory``, cells (by unit)
+     - 516
+     - 793
+
+Counts exclude the eight SRAMs and the fill cells. Synthesis reported::
+
+  Note: [FLOW-040] 29137 cells, 6241 of them registers, area 1536587.8; the
+  clock of 9.71 ns is met with 0.21 ns to spare, by an estimate of the layout
+
+A lane at 8 lanes is about 1,600 cells, as at 12, and the matrix array lost
+four lanes (5,915 cells). The coefficient memory grew by 277 cells: 192
+host read flip-flops and their clock gates, and two 32-bit hold registers. The
+drain's result buffer shrank with the lane count.
+
+The placed count, 34,028 cells, is 10% over the planned 31,000 and lies within
+4% of the estimate above. No lane count in the accepted range comes nearer the
+plan, so the measured 8-lane size, about 29,100 cells synthesized and 34,000
+placed, is the corrected planned size. The design was neither padded nor cut
+to reach a number.
+
