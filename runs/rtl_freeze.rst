@@ -37,11 +37,11 @@ its die area is a goal of the sign-off configuration.
      - 3.115 mm2
      - 2.992 mm2
    * - Die, width x height
-     - 2,096.16 x 1,500.66 um
+     - not recorded
      - 2,054.88 x 1,470.42 um
-   * - Die area
-     - 3,145,623 um2 (from the outline)
-     - 3,021,537 um2 (sign-off ``die_area_um2``)
+   * - Die area (sign-off ``die_area_um2``)
+     - 3,146,340 um2
+     - 3,021,537 um2
 
 Synthesis reported, for the 8-lane RTL::
 

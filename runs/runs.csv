@@ -13,3 +13,9 @@ tree_own_aims,237c378,routed,1.248,0.000,0.053,0,0,736704,42512,"clock trees wit
 signoff_full,237c378,sign-off,1.434,0.000,0.062,0,0,736704,42512,"whole sign-off: OPEN, 28 checks pass; only shift rst_n to bpm_ready -4.86 ns, a constraint on a combinational path; extra DRC rules left out"
 signoff_release,8a6a90f,sign-off,1.426,0.000,0.062,0,0,736704,42512,"whole sign-off from a clean checkout: PASS, own checks pass; resets held inactive in the shift constraints"
 signoff_release_rerun,faaa8c4,sign-off,1.426,0.000,0.062,0,0,736704,42512,"whole sign-off from a clean checkout after the tick-word bench case: PASS, own checks pass"
+lane_rows_first,c03ce36,global route,1.524,0.000,0.100,15,,,,"8 lanes: register strip and four lane bands a macro row; 15 gcell edges over in the address columns of macros 1 and 4"
+lane_rows_density_50,c03ce36,global route,1.658,0.000,0.100,30,,,,"lane bands at 50% density: overflow doubled at the rows' inner edge"
+address_columns,c03ce36,global route,1.060,0.000,0.100,1,,,,"soft blockages over each macro's address column; one Metal2 edge left"
+metal2_metal4_adjustments,9b0fa30,routed ECO,1.084,0.000,0.071,0,0,677631,36737,"Metal2 0.6, Metal4 0.1; route clean; physical sign-off fails only electrical, 22 pins over 1.2 ns on constant nets"
+constant_nets,87c2109,routed,1.513,0.000,0.055,0,0,678401,36550,"tie chains tied directly, test ports repaired out of case analysis; electrical passes"
+signoff_8_lanes,87c2109,sign-off,1.563,0.000,0.050,0,0,678401,36550,"whole sign-off from a clean checkout at 8 lanes: PASS, own checks pass; die 3,021,537 um2"
