@@ -288,3 +288,10 @@ plan, so the measured 8-lane size, about 29,100 cells synthesized and 34,000
 placed, is the corrected planned size. The design was neither padded nor cut
 to reach a number.
 
+
+At 8 lanes the four reads that could pass the end of an array (the host read
+selection of the coefficient memory, and the result buffer and kick queue
+selections of the drain) are guarded, so the equivalence proof no longer lets
+an unknown value of the RTL match any value. The proof of the synthesized
+netlist then took 7.6 s of wall time, and that of the stitched netlist in CI
+about 10 s.
