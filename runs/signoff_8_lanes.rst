@@ -95,9 +95,9 @@ Not checked
 -----------
 
 The kit's extra DRC rules are left out of this run, as the configuration
-allows for a block of over 10,000 cells, and density rules were not run. The
-extra rules ran once on this layout in a run of their own (run record
-"Revision A extra DRC rules"). The SRAMs are the kit's black boxes. Current
+allows for a block of over 10,000 cells, and density rules were not run. A run
+of the extra rules on this layout had not finished after 86 minutes (run
+record "Revision A extra DRC rules"). The SRAMs are the kit's black boxes. Current
 density in the supply grid, scan capture and fault coverage are judged by no
 check here. The clock skew figures of the own checks use nominal extraction
 and are estimates.
