@@ -19,3 +19,4 @@ address_columns,c03ce36,global route,1.060,0.000,0.100,1,,,,"soft blockages over
 metal2_metal4_adjustments,9b0fa30,routed ECO,1.084,0.000,0.071,0,0,677631,36737,"Metal2 0.6, Metal4 0.1; route clean; physical sign-off fails only electrical, 22 pins over 1.2 ns on constant nets"
 constant_nets,87c2109,routed,1.513,0.000,0.055,0,0,678401,36550,"tie chains tied directly, test ports repaired out of case analysis; electrical passes"
 signoff_8_lanes,87c2109,sign-off,1.563,0.000,0.050,0,0,678401,36550,"whole sign-off from a clean checkout at 8 lanes: PASS, own checks pass; die 3,021,537 um2"
+drc_extra_rules_8_lanes,87c2109,sign-off drc,,,,,,,,"kit DRC with extra rules on the 8-lane GDS: main parts in 11 minutes, extra rules not finished after 86 minutes; result unknown"
