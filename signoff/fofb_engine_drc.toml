@@ -5,6 +5,10 @@
 include = "signoff/fofb_engine.limits.toml"
 design = "design.json"
 
+# The extra rules run on one core for over an hour on a 3 mm2 die: give each
+# tool four times its usual time-out, so that the run ends with a result
+patience = 4
+
 [vars]
 synth_dir = "build/synth"
 layout_dir = "build/pnr"
