@@ -82,12 +82,10 @@ dict for {key figure} $misses {
   }
 }
 
-# Write the list, or remove it when it is empty
-if {[llength $output] == 0} {
-  file delete $pending
-} else {
-  set handle [open $pending w]
+# Write the list, left empty when nothing misses, since the file is committed
+set handle [open $pending w]
+if {[llength $output] > 0} {
   puts $handle [join $output "\n"]
-  close $handle
 }
+close $handle
 puts "pending: [dict size $misses] own misses in $pending"
