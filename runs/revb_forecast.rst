@@ -50,8 +50,16 @@ input endpoints that the plan expected to end just met have more than 20 ps.
 
 Two differences from sign-off should be kept in mind. The forecast's worst
 hold slack is 41 ps, where sign-off reported 50 ps on the same path (state
-SRAM write data bit 5). This session reads the kit's Liberty files, and
-sign-off reads other views of the 256x64 SRAM, which may account for it; the
-cause was not traced. The forecast is the more cautious of the two. Revision B's own
-sign-off configuration, with the [frozen] table and the 3% instance budget,
-is not written yet, and the forecast does not stand in for it.
+SRAM write data bit 5). The layout flow and this session read the kit's
+standard-cell Liberty files (revision 0.1.4), while sign-off reads the copies
+in the layout flow's platform views, which are of an earlier revision. That
+is not the whole cause: with those copies the forecast gives 38.6 ps. On the
+path itself the two sessions give the ``clk`` port different loads (17.4 fF
+on the launch side and 20.6 fF on the capture side here, 19.2 fF on both in
+sign-off's report), and that was not traced further. The forecast is the more
+cautious of the two. Revision B's own sign-off configuration, with the
+[frozen] table and the 3% instance budget, is not written yet, and the
+forecast does not stand in for it.
+
+The forecast was repeated on the build of commit ``d491a1b`` on a replaced
+machine, after its sign-off run, and gave the same two lines.
