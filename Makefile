@@ -29,6 +29,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+include tests/survivors/survivors.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage
 # that depends on it is redone after an edit and not after a touch or a checkout
@@ -214,7 +215,7 @@ test-metrics: $(FINAL_DB)
 
 # Continuous integration, each step timed. Every step runs, so that one
 # failure does not hide the others, and the run fails at the end.
-CI_STEPS := bench mutants coverage synth place check-placed equiv early check-floorplan check-floorplan-bad test-checks
+CI_STEPS := bench mutants prove-survivors test-prove-survivors coverage synth place check-placed equiv early check-floorplan check-floorplan-bad test-checks
 
 ci:
 	@failed=""; \
@@ -232,4 +233,4 @@ versions:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(STAMPS) $(BUILD)/check_placed $(BUILD)/tests $(BUILD)/equiv $(BUILD)/equiv_synth $(BUILD)/signoff_early $(BUILD)/signoff_early_synth $(BUILD)/signoff_bench $(BUILD)/signoff_mutants \
-	    $(BUILD)/signoff_coverage $(CHECKS)
+	    $(BUILD)/signoff_coverage $(BUILD)/survivors $(CHECKS)

@@ -1,0 +1,10 @@
+// Clock gate cell, kept as a box
+
+(* blackbox *)
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  CLK,
+  input  GATE,
+  input  SCE
+);
+endmodule
