@@ -22,3 +22,4 @@ signoff_8_lanes,87c2109,sign-off,1.563,0.000,0.050,0,0,678401,36550,"whole sign-
 drc_extra_rules_8_lanes,87c2109,sign-off drc,,,,,,,,"kit DRC with extra rules on the 8-lane GDS: main parts in 11 minutes, extra rules not finished after 86 minutes; result unknown"
 signoff_8_lanes_new_machine,d491a1b,sign-off,1.563,0.000,0.050,0,0,678401,36550,"whole sign-off from a clean checkout on a replaced machine: PASS, own checks pass; same layout and figures as 87c2109, mutant 100 undecided (control 18 of 20)"
 drc_extra_rules_8_lanes_complete,d491a1b,sign-off drc,,,,,0,,,"kit DRC with extra rules on the 8-lane GDS, run to the end: 0 markers in 862 rules, 8,741 s on four cores; latch-up rules LU.c and LU.c1 took 8,001 s on one"
+survivor_proofs,af381eb,RTL proof,,,,,,,,"mutants 23, 95 and 100 proved to change no output (k-induction, PDR) from a zero start and a core reset, 6 proofs in 80 s; each proof rejects a bad mutant"

@@ -109,7 +109,8 @@ The mutation check drew the same mutants but decided one of them differently.
 Survivor 100 (the state arbiter's host grant inverted in the load of
 ``host_read_half``) was left undecided by the command's own equivalence proof,
 so the control draw gave 18 of 20 against 19 of 20. Both are within the bar
-of 70%. The README lists the three survivors among the open items.
+of 70%. The three survivors are proved to change no output in the run
+record "Proofs of the surviving mutants".
 
 ::
 
