@@ -48,7 +48,7 @@ transition repair at the two corners read. The hold repair of revision A
 keeps 0.1 ns in hand at the SRAM inputs, which is why the about 680 SRAM
 input endpoints that the plan expected to end just met have more than 20 ps.
 
-Two differences from sign-off should be kept in mind. The forecast's worst
+One difference from sign-off should be kept in mind. The forecast's worst
 hold slack is 41 ps, where sign-off reported 50 ps on the same path (state
 SRAM write data bit 5). The layout flow and this session read the kit's
 standard-cell Liberty files (revision 0.1.4), while sign-off reads the copies
