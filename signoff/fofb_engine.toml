@@ -96,9 +96,3 @@ scheme = "reset"
 from = ["hresetn"]
 to = ["u_ahb_slave.u_fabric_reset_sync.sync_stage1", "u_ahb_slave.u_fabric_reset_sync.sync_stage2"]
 reason = "The fabric reset is asserted asynchronously and released through a two-stage synchronizer on hclk"
-
-# Outline frozen with the 8-lane RTL at c03ce36: the die that the floorplan
-# derives from its synthesized area at 52% utilization, 2,054.88 x 1,470.42 um
-[[goal]]
-figure = "die_area_um2"
-max = 3021537
