@@ -555,3 +555,49 @@ the address and 0.91 to 1.05 ns on write data at the slow corner), need fewer
 hold buffers. ``hclk`` has its own small tree on the AHB side of the block.
 Clock gates are ``sg13g2_slgcp_1``, inserted in the RTL for the residual store
 and the wide capture registers.
+
+Revision B
+----------
+
+Revision A ships unchanged to the first customer. Revision B, for the lead
+part, is a timing ECO of revision A's routed database that meets two tighter
+targets from the lead part's silicon correlation:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A
+     - Revision B
+   * - Hold uncertainty, ``clk`` and ``hclk``, functional and shift modes
+     - 0.04 ns
+     - 0.06 ns
+   * - Maximum transition on every core net
+     - 1.2 ns
+     - 0.9 ns
+
+Everything else is frozen: the function, the eight SRAMs with their places
+and orientations, the pins with their shapes and order, the outline and the
+clock tree with its cells, places and sinks. The ECO may add buffers on data
+nets, resize cells and move the cells that it adds or resizes. Setup at the
+slow corner must stay met. Revision B's constraints equal revision A's apart
+from the two targets above.
+
+The ECO may touch at most 3% of revision A's instances. Revision A's routed
+design has 36,558 instances that are not fill cells (36,550 standard cells
+and the eight SRAMs), so the budget is 1,096 instances. An instance counts
+once if it is added, resized, moved or removed. The 333,733 fill cells
+(``sg13g2_fill_1`` and ``sg13g2_fill_2``) do not count, because they carry
+no logic and are taken out and laid again around every added or resized
+cell, so their number follows the gaps in the rows and not the change. The
+library has no tap cells, since every cell has its own well ties.
+
+The ECO times each round with the sign-off timer (OpenSTA), the cell and
+SRAM views that sign-off reads and parasitics extracted as sign-off extracts
+them, one corner a session. On revision A's routed design it gives sign-off's
+worst setup and hold in both modes at the slow and fast corners to 0.1 ps,
+and its SPEF files equal sign-off's apart from the date. Revision A's ECO
+stage kept 0.05 ns of hold in hand because its nominal extraction differed
+from sign-off's fast-corner parasitics by 12%. Revision B's ECO has no such
+gap, so it keeps 1 ps of hold slack and 1 ps of transition in hand (a
+transition target of 0.899 ns), ten times the largest difference measured.
