@@ -29,6 +29,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+include eco/eco.mk
 include tests/survivors/survivors.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage

@@ -1,0 +1,72 @@
+# Revision B timing ECO
+
+REVB_DIR ?= $(BUILD)/revb
+REVB_DB := $(REVB_DIR)/final.odb
+REVB_DEF := $(REVB_DIR)/final.def
+REVB_NETLIST := $(REVB_DIR)/final.v
+REVB_GDS := $(REVB_DIR)/final.gds
+REVB_FUNC_SDC := constraints/fofb_engine_revb_func.sdc
+REVB_SHIFT_SDC := constraints/fofb_engine_revb_shift.sdc
+REVB_CONFIG := signoff/fofb_engine_revb.toml
+REVB_SIGNOFF_OUT ?= $(BUILD)/signoff_revb
+
+# Margins of the rounds, derived in the specification from the correlation
+# of the rounds' timing with sign-off
+REVB_HOLD_MARGIN ?= 0.001
+REVB_SLEW_LIMIT := 0.9
+REVB_SLEW_MARGIN ?= 0.001
+REVB_MAX_ROUNDS ?= 4
+
+# Instance budget: 3% of revision A's 36,558 instances less fill
+REVB_BUDGET := 1096
+
+REVB_SCRIPTS := eco/eco.mk eco/revb_rounds.sh eco/revb_extract.tcl eco/revb_timing.tcl eco/revb_misses.tcl eco/revb_round.tcl
+REVB_VIEWS := $(REVB_DIR)/views
+SRAM_256X64 := RM_IHPSG13_1P_256x64_c2_bm_bist
+
+.PHONY: revb revb-views
+
+revb: $(REVB_GDS)
+
+# Mend the 256x64 SRAM views as sign-off does
+# The platform's copies give the read data's capacitance limit in farads,
+# where the unit is pF; the kit's own files say 0.064.
+revb-views:
+	@mkdir -p $(REVB_VIEWS)
+	@for corner in slow_1p08V_125C fast_1p32V_m55C; do \
+	    sed 's/\(max_capacitance *: *\)"6\.4e-14"/\10.064/' $(PLATFORM_DIR)/lib/$(SRAM_256X64)_$$corner.lib \
+	        > $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib.new; \
+	    grep -q '"6\.4e-14"' $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib.new && { echo "FAIL: $$corner SRAM view not mended"; exit 1; }; \
+	    mv -f $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib.new $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib; \
+	done
+
+# Keep the margins in a file, so that a change of one redoes the rounds
+$(REVB_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@printf "hold margin %s\nslew limit %s\nslew margin %s\nrounds %s\nbudget %s\n" $(REVB_HOLD_MARGIN) \
+	    $(REVB_SLEW_LIMIT) $(REVB_SLEW_MARGIN) $(REVB_MAX_ROUNDS) $(REVB_BUDGET) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(STAMPS)/revb.sha256: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(REVB_DIR)/settings.txt FORCE
+	$(call content_stamp,$(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(REVB_DIR)/settings.txt $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) \
+	    $(REVB_SCRIPTS) tools/tools.mk)
+
+# Run the rounds
+# Round N repairs what the timing of round N-1's database shows, with
+# revision A's database as round 0, and the rounds stop at the first database
+# that misses nothing.
+$(REVB_DB) $(REVB_DEF) $(REVB_NETLIST) &: $(STAMPS)/revb.sha256
+	@$(MAKE) --no-print-directory revb-views
+	REVB_DIR=$(REVB_DIR) REVB_VIEWS=$(REVB_VIEWS) START_DB=$(FINAL_DB) START_DEF=$(FINAL_DEF) START_NETLIST=$(FINAL_NETLIST) \
+	    FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) HOLD_MARGIN=$(REVB_HOLD_MARGIN) \
+	    SLEW_LIMIT=$(REVB_SLEW_LIMIT) SLEW_MARGIN=$(REVB_SLEW_MARGIN) MAX_ROUNDS=$(REVB_MAX_ROUNDS) \
+	    BUDGET=$(REVB_BUDGET) PNR_RUN="$(PNR_RUN)" bash eco/revb_rounds.sh
+
+# Merge the cell and SRAM layouts into revision B
+$(REVB_GDS): $(REVB_DEF)
+	@echo "revb: gds from $(REVB_DEF)"
+	klayout -zz -r flow/gds.py -rd def_file=$(REVB_DEF) -rd out_file=$@ -rd top=$(TOP) \
+	    -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > $(REVB_DIR)/gds.log 2>&1 \
+	    || { tail -20 $(REVB_DIR)/gds.log; echo "FAIL: revision B gds, see $(REVB_DIR)/gds.log"; rm -f $@; exit 1; }
+	@grep "^gds: wrote" $(REVB_DIR)/gds.log
