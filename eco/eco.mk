@@ -70,3 +70,21 @@ $(REVB_GDS): $(REVB_DEF)
 	    -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > $(REVB_DIR)/gds.log 2>&1 \
 	    || { tail -20 $(REVB_DIR)/gds.log; echo "FAIL: revision B gds, see $(REVB_DIR)/gds.log"; rm -f $@; exit 1; }
 	@grep "^gds: wrote" $(REVB_DIR)/gds.log
+
+# Own checks of revision B that revision A also has
+.PHONY: scan-shift-revb reset-sim-revb metrics-revb
+
+scan-shift-revb: $(REVB_NETLIST) $(SCAN_CHAINS)
+	SIM_FOUR_STATE="$(SIM_FOUR_STATE)" tclsh scripts/scan_shift_sim.tcl $(REVB_NETLIST) $(SCAN_CHAINS) $(REVB_DIR)/scan_shift
+
+reset-sim-revb: $(REVB_NETLIST)
+	$(RESET_SIM) revb $(REVB_NETLIST) $(CHECKS)/reset_sim/revb
+
+metrics-revb: $(REVB_DB)
+	@mkdir -p $(CHECKS)/metrics_revb
+	@echo "metrics: $(REVB_DB), log in $(CHECKS)/metrics_revb/metrics.log"
+	@METRICS_DB=$(REVB_DB) METRICS_SDC=$(REVB_FUNC_SDC) METRICS_DIR=$(CHECKS)/metrics_revb \
+	    $(PNR_RUN) scripts/layout_metrics.tcl > $(CHECKS)/metrics_revb/metrics.log 2>&1; status=$$?; \
+	    sed -e 's/^\(PASS\|FAIL\) metrics/\1 metrics_revb/' $(CHECKS)/metrics_revb/metrics.log \
+	        | grep -E "^(ok|info|FAIL|PASS|metrics)"; \
+	    if [ $$status -ne 0 ]; then tail -3 $(CHECKS)/metrics_revb/metrics.log; exit 1; fi

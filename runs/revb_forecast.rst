@@ -63,3 +63,102 @@ forecast does not stand in for it.
 
 The forecast was repeated on the build of commit ``d491a1b`` on a replaced
 machine, after its sign-off run, and gave the same two lines.
+
+Correlation of the ECO's timing with sign-off
+---------------------------------------------
+
+Before revision B's ECO was written, the two gaps above were traced on the
+routed design of commit ``d173256`` (the same layout as ``87c2109``) against
+that commit's whole sign-off run (SIGNOFF PASS, 30 passed). Every session
+read the same DEF, the same functional constraints and sign-off's own
+fast-corner SPEF, and changed one thing at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Timer
+     - Cell Liberty
+     - Worst hold, fast corner
+     - Path
+     - ``clk`` port load
+   * - the router's
+     - kit, revision 0.1.4
+     - 0.0412 ns
+     - state SRAM ``A_DIN[5]``
+     - 17.4 / 20.6 fF
+   * - the router's
+     - platform copy, revision 0.1.3
+     - 0.0386 ns
+     - output port ``setpoint_data[0]``
+     - 19.2 fF
+   * - OpenSTA
+     - kit, revision 0.1.4
+     - 0.0410 ns
+     - state SRAM ``A_DIN[5]``
+     - 17.4 / 20.6 fF
+   * - OpenSTA
+     - platform copy, revision 0.1.3
+     - 0.0504 ns
+     - state SRAM ``A_DIN[5]``
+     - 19.2 fF
+   * - sign-off
+     - platform copy, revision 0.1.3
+     - 0.0504 ns
+     - state SRAM ``A_DIN[5]``
+     - 19.2 fF
+
+The load difference comes from the cell Liberty. Revision 0.1.4 of the kit's
+files gives the clock buffers' inputs a capacitance range (``sg13g2_buf_16``
+pin ``A``: ``rise_capacitance_range (0.0168169, 0.020073)`` at the fast
+corner), where the platform's copies of revision 0.1.3 give a range of one
+value (0.0186318). The timer takes the low end of the range on early paths
+and the high end on late ones, so the ``clk`` port's net reads 17.4 fF
+on early paths and 20.6 fF on late ones, the launch clock comes earlier and the capture
+clock later than with one value, and the SRAM path loses 9 ps of hold.
+
+The second gap belongs to the router's timer alone. With sign-off's views it
+times the register-to-SRAM path as sign-off does (0.0505 ns), but it reads
+hold at an output port 57 ps more pessimistically: the port budgets count
+from a reference register's clock pin, and it takes that pin's late arrival
+with the late derate and a reconvergence credit, where OpenSTA takes the
+early arrival (0.8394 ns against 0.7592 ns on ``setpoint_data[0]``). Its worst
+hold, 0.0386 ns, is therefore 11.8 ps from sign-off's, outside the 10 ps
+that the ECO must keep.
+
+Revision B's ECO therefore times each round in OpenSTA, one mode and corner
+a session, with the platform's copies of the cell Liberty, the kit's views
+of the 1024x32 and 512x32 SRAMs, the platform's 256x64 view with its read
+data limit mended (``max_capacitance : "6.4e-14"`` read as 0.064 pF, as
+sign-off mends it), and parasitics that it extracts itself as sign-off does
+(the kit's OpenRCX rules, sign-off's resistance for each cut layer, and the
+slow and fast corners at 1.12 and 0.88 times the capacitance). The router
+only makes the edits. On the same database this gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Sign-off (``d173256``)
+     - ECO timing (``make revb``)
+   * - SPEF, slow and fast corners
+     - extracted by sign-off
+     - equal to sign-off's apart from the date line
+   * - Setup, functional, slow / fast
+     - 1.5633 / 3.4378 ns
+     - 1.5633 / 3.4378 ns
+   * - Hold, functional, slow / fast
+     - 0.1966 / 0.0504 ns
+     - 0.1966 / 0.0504 ns
+   * - Setup, shift, slow / fast
+     - 7.6024 / 8.9497 ns
+     - 7.6024 / 8.9497 ns
+   * - Hold, shift, slow / fast
+     - 0.1966 / 0.0504 ns
+     - 0.1966 / 0.0504 ns
+   * - Worst slew against its limit, slow
+     - 0.3206 of 0.5952 ns (SRAM ``A_DIN[18]``)
+     - 0.3206 of 0.5952 ns
+
+Every figure agrees to the 0.1 ps to which the two reports were compared,
+so the ECO keeps only 1 ps in hand (the specification's section on
+revision B).
