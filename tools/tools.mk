@@ -26,6 +26,9 @@ SIM_FOUR_STATE = $(SIM) sim --threads 4 -nospecify --seed 1 -f {files} --top {to
 # Equivalence of a netlist with the RTL: netlist, work folder, synthesis stages, RTL files
 EQUIV_RUN = tools/equiv.sh
 
+# Equivalence of revision B's netlist with revision A's: reference, netlist, work folder
+REVB_EQUIV_RUN = tools/revb_equiv.sh
+
 # Stop on a constraint line that synthesis could not apply (SDC-002), such as a
 # name that matches nothing, because the layout would then time that path wrongly
 SYNTH_STOPS := SDC-002
