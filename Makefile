@@ -29,7 +29,9 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
+
 include eco/eco.mk
+include scripts/revb_checks.mk
 include tests/survivors/survivors.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage
@@ -139,21 +141,25 @@ metrics: $(FINAL_DB)
 	    if [ $$status -ne 0 ]; then tail -3 $(CHECKS)/metrics/metrics.log; exit 1; fi
 
 # Run the own checks, and keep one row of signoff/pending for each miss and
-# none for a check that passes
-OWN_CHECKS := reset-sim-rtl reset-sim-synth reset-sim-final metrics
-
-own-checks:
+# none for a check that passes: $(1) checks
+define own_checks_run
 	@mkdir -p $(CHECKS)/own
 	@failed=""; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(1); do \
 	    echo "own check: $$check"; \
 	    $(MAKE) --no-print-directory $$check > $(CHECKS)/own/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    grep -E "^(ok|FAIL|PASS|info metrics_|reset sim|metrics)" $(CHECKS)/own/$$check.log || tail -5 $(CHECKS)/own/$$check.log; \
 	done; \
-	tclsh scripts/pending_rows.tcl signoff/pending $(foreach check,$(OWN_CHECKS),$(CHECKS)/own/$(check).log) \
+	tclsh scripts/pending_rows.tcl signoff/pending $(foreach check,$(1),$(CHECKS)/own/$(check).log) \
 	    || failed="$$failed pending"; \
 	if [ -n "$$failed" ]; then echo "FAIL: own checks$$failed"; exit 1; fi
-	@echo "PASS: own checks"
+	@echo "PASS: own checks $(1)"
+endef
+
+OWN_CHECKS := reset-sim-rtl reset-sim-synth reset-sim-final metrics
+
+own-checks:
+	$(call own_checks_run,$(OWN_CHECKS))
 
 # Own checks, each on a bad input that it must reject
 TESTS := $(BUILD)/tests

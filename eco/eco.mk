@@ -88,3 +88,12 @@ metrics-revb: $(REVB_DB)
 	    sed -e 's/^\(PASS\|FAIL\) metrics/\1 metrics_revb/' $(CHECKS)/metrics_revb/metrics.log \
 	        | grep -E "^(ok|info|FAIL|PASS|metrics)"; \
 	    if [ $$status -ne 0 ]; then tail -3 $(CHECKS)/metrics_revb/metrics.log; exit 1; fi
+
+# Run revision B's own checks, with one row of signoff/pending for each miss
+# REVB_OWN_CHECKS comes with the checks of the two databases and constraints.
+REVB_OWN_CHECKS_ALL = reset-sim-revb metrics-revb $(REVB_OWN_CHECKS) equiv-revb
+
+.PHONY: own-checks-revb
+
+own-checks-revb:
+	$(call own_checks_run,$(REVB_OWN_CHECKS_ALL))
