@@ -29,7 +29,7 @@ all: synth
 
 include tools/tools.mk
 -include flow/layout.mk
-
+include flow/handoff.mk
 include eco/eco.mk
 include scripts/revb_checks.mk
 include tests/survivors/survivors.mk

@@ -25,7 +25,7 @@ GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
 
 .PHONY: floorplan scan pdn place chains cts repair groute route eco gds scan-shift test-scan-shift revb-forecast \
-        check-floorplan check-floorplan-bad layout-picture signoff handoff
+        check-floorplan check-floorplan-bad layout-picture signoff
 
 # Run one stage: $(1) stage name, $(2) script
 define layout_run
@@ -83,64 +83,6 @@ $(FINAL_GDS): $(LAYOUT_STAMPS)/gds.sha256
 	    || { tail -20 $(LAYOUT_DIR)/gds.log; echo "FAIL: gds, see $(LAYOUT_DIR)/gds.log"; rm -f $@; exit 1; }
 	@grep "^gds: wrote" $(LAYOUT_DIR)/gds.log
 
-# Hand-off views of the routed design
-# Their stamps stand in the common stamp folder and name the layout folder, so
-# that views written from another layout folder are redone.
-HANDOFF_DIR ?= $(BUILD)/handoff
-HANDOFF_WORK = $(LAYOUT_DIR)/handoff
-HANDOFF_CORNERS := slow typical fast
-HANDOFF_SPEF = $(HANDOFF_DIR)/$(TOP)_nominal.spef
-HANDOFF_VIEW_SDC = $(HANDOFF_WORK)/views.sdc
-HANDOFF_FILES = $(addprefix $(HANDOFF_DIR)/$(TOP),.gds .lef .v .sdc) $(HANDOFF_SPEF) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
-HANDOFF_ENV = LAYOUT_DIR=$(LAYOUT_DIR) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) HANDOFF_SDC=$(HANDOFF_VIEW_SDC)
-
-# Write one session's views: $(1) layout or a corner
-define handoff_run
-	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	@echo "handoff: $(1) views of $(FINAL_DB)"
-	@start=$$(date +%s); $(HANDOFF_ENV) HANDOFF_VIEW=$(1) $(PNR_RUN) flow/handoff.tcl > $(HANDOFF_WORK)/$(1).log 2>&1 \
-	    || { tail -20 $(HANDOFF_WORK)/$(1).log; echo "FAIL: handoff $(1), see $(HANDOFF_WORK)/$(1).log"; exit 1; }; \
-	    echo "handoff: $(1) took $$(( $$(date +%s) - start )) s"
-	@grep -E "^handoff:" $(HANDOFF_WORK)/$(1).log
-endef
-
-handoff: $(HANDOFF_FILES)
-	@echo "handoff: reading the views back"
-	@HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK) FINAL_GDS=$(FINAL_GDS) FINAL_NETLIST=$(FINAL_NETLIST) \
-	    FUNC_SDC=$(FUNC_SDC) timeout 300 openroad -no_init -exit -threads 4 scripts/check_handoff.tcl > $(HANDOFF_WORK)/check.log 2>&1; \
-	    status=$$?; grep -E "^(check|FAIL|PASS)" $(HANDOFF_WORK)/check.log; \
-	    if [ $$status -ne 0 ] || ! grep -q "^PASS: hand-off views" $(HANDOFF_WORK)/check.log; then \
-	        tail -3 $(HANDOFF_WORK)/check.log; echo "FAIL: handoff check, see $(HANDOFF_WORK)/check.log"; exit 1; fi
-
-# Abstract, netlist and parasitics
-$(STAMPS)/handoff_layout.sha256: $(FINAL_DB) FORCE
-	$(call content_stamp,$(FINAL_DB) flow/handoff.tcl tools/tools.mk)
-
-$(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_SPEF) &: $(STAMPS)/handoff_layout.sha256
-	$(call handoff_run,layout)
-
-# Timing views, one session a corner
-# write_timing_model counts the input ports' driving cell into every arc, so
-# the views read a copy of the functional SDC without set_driving_cell.
-$(HANDOFF_VIEW_SDC): $(FUNC_SDC)
-	@mkdir -p $(@D)
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	@if grep -n set_driving_cell $@; then echo "FAIL: $@ still sets a driving cell"; rm -f $@; exit 1; fi
-
-$(STAMPS)/handoff_timing.sha256: $(FINAL_DB) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SDC) FORCE
-	$(call content_stamp,$(FINAL_DB) $(HANDOFF_SPEF) $(HANDOFF_VIEW_SDC) flow/handoff.tcl tools/tools.mk)
-
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(STAMPS)/handoff_timing.sha256
-	$(call handoff_run,$*)
-
-# Copies of the GDS and the functional SDC
-$(HANDOFF_DIR)/$(TOP).gds: $(FINAL_GDS) FORCE
-$(HANDOFF_DIR)/$(TOP).sdc: $(FUNC_SDC) FORCE
-$(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).sdc:
-	@mkdir -p $(@D)
-	@if cmp -s $< $@; then touch $@; else cp $< $@; echo "handoff: copied $< to $@"; fi
-
 # Shift through every chain of the final netlist
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
@@ -161,15 +103,27 @@ test-scan-shift: $(LAYOUT_DIR)/chains.v $(SCAN_CHAINS)
 	    || { tail -5 $(LAYOUT_DIR)/tests/scan_shift.log; echo "FAIL: the scan shift failed for another reason"; exit 1; }
 	@echo "PASS: the scan shift rejects a broken chain"
 
-# Rebuild every stage to GDS, shift the chains and run the whole sign-off on
-# this build's folders (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# Rebuild both revisions and sign them off
+# Revision A is built to GDS, shifted and signed off, then revision B's ECO
+# runs on its routed database and is signed off with its own configuration,
+# and the hand-off views of both are written and read back. Every step runs,
+# so that one failure hides no other. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv, and --release applies the release bars to both.
 signoff: $(FINAL_GDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
 	signoff run -j 4 $(CONFIG) -D synth_dir=$(SYNTH_DIR) -D layout_dir=$(LAYOUT_DIR) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if $(MAKE) --no-print-directory revb; then \
+	    $(MAKE) --no-print-directory scan-shift-revb || failed="$$failed scan-shift-revb"; \
+	    signoff run -j 4 $(REVB_CONFIG) --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff-revb"; \
+	    $(MAKE) --no-print-directory own-checks-revb || failed="$$failed own-checks-revb"; \
+	    $(MAKE) --no-print-directory test-revb-checks || failed="$$failed test-revb-checks"; \
+	    $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	else failed="$$failed revb"; fi; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
+	@echo "PASS: both revisions signed off, own checks and hand-off views pass"
 
 # Hold the floorplan and the placed design to their targets
 check-floorplan: $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF)
@@ -210,4 +164,29 @@ revb-forecast: $(FINAL_DEF)
 	        $(PNR_RUN) scripts/revb_forecast.tcl > $(FORECAST_DIR)/$$corner.log 2>&1 \
 	        || { tail -5 $(FORECAST_DIR)/$$corner.log; echo "FAIL: revision B forecast at the $$corner corner"; exit 1; }; \
 	    grep -E "^forecast" $(FORECAST_DIR)/$$corner.log; \
+	done
+
+# Integration figures of the routed design, timed as sign-off times it, with
+# the parasitics and views of a sign-off run
+INTEGRATION_DIR ?= $(BUILD)/integration
+INTEGRATION_DEF ?= $(FINAL_DEF)
+INTEGRATION_GDS ?= $(FINAL_GDS)
+INTEGRATION_SDC ?= $(FUNC_SDC)
+INTEGRATION_SIGNOFF ?= $(SIGNOFF_OUT)
+
+.PHONY: integration-figures
+
+integration-figures: $(INTEGRATION_DEF) $(INTEGRATION_GDS)
+	@mkdir -p $(INTEGRATION_DIR)
+	@for corner in slow fast; do \
+	    case $$corner in slow) spef=slow_1p08V_125C.spef; gds=$(INTEGRATION_GDS) ;; fast) spef=fast_1p32V_m40C.spef; gds= ;; esac; \
+	    echo "integration: $$corner corner of $(INTEGRATION_DEF), log in $(INTEGRATION_DIR)/$$corner.log"; \
+	    INTEGRATION_DEF=$(INTEGRATION_DEF) INTEGRATION_GDS=$$gds INTEGRATION_SPEF=$(INTEGRATION_SIGNOFF)/parasitics/$$spef \
+	        INTEGRATION_SDC=$(INTEGRATION_SDC) INTEGRATION_CORNER=$$corner \
+	        INTEGRATION_VIEWS=$(INTEGRATION_SIGNOFF)/liberty/opt/orfs/flow/platforms/ihp-sg13g2/lib INTEGRATION_OUT=$(INTEGRATION_DIR) \
+	        timeout 1200 openroad -no_init -exit -threads 4 scripts/integration_figures.tcl > $(INTEGRATION_DIR)/$$corner.log 2>&1 \
+	        || { tail -5 $(INTEGRATION_DIR)/$$corner.log; echo "FAIL: integration figures at the $$corner corner"; exit 1; }; \
+	    grep -q "^integration: figures of the $$corner corner" $(INTEGRATION_DIR)/$$corner.log \
+	        || { tail -5 $(INTEGRATION_DIR)/$$corner.log; echo "FAIL: integration figures at the $$corner corner did not finish"; exit 1; }; \
+	    grep -E "^integration [a-z_]+ " $(INTEGRATION_DIR)/$$corner.log; \
 	done

@@ -1,0 +1,197 @@
+# Hand-off views
+
+.PHONY: handoff handoff-a handoff-b handoff-views-a handoff-views-b handoff-check-a handoff-check-b test-handoff-check
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HANDOFF_MODES := func shift
+HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads 4
+HANDOFF_TIMEOUT := 1200
+
+# Inputs of each revision
+# Revision B's folder and constraints come from eco/eco.mk, which is read
+# after this file, so they are named here only in recipes.
+HANDOFF_LAYOUT_a = $(LAYOUT_DIR)
+HANDOFF_SDC_a_func = $(FUNC_SDC)
+HANDOFF_SDC_a_shift = $(SHIFT_SDC)
+HANDOFF_REPORT_a ?= $(SIGNOFF_OUT)/report.json
+HANDOFF_LAYOUT_b = $(REVB_DIR)
+HANDOFF_SDC_b_func = $(REVB_FUNC_SDC)
+HANDOFF_SDC_b_shift = $(REVB_SHIFT_SDC)
+HANDOFF_REPORT_b ?= $(REVB_SIGNOFF_OUT)/report.json
+
+HANDOFF_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+    $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef)
+handoff_libraries = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(1).lib \
+    $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lib/$(master)_$(subst fast_1p32V_m40C,fast_1p32V_m55C,$(1)).lib)
+
+# Run one session: $(1) revision, $(2) view, $(3) tool, $(4) more variables
+define handoff_session
+	@mkdir -p $(HANDOFF_DIR)/revision_$(1) $(HANDOFF_WORK)/revision_$(1)
+	@echo "handoff: revision $(1), $(2)"
+	@start=$$(date +%s); HANDOFF_VIEW=$(2) HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$(1)) HANDOFF_DIR=$(HANDOFF_DIR)/revision_$(1) \
+	    HANDOFF_WORK=$(HANDOFF_WORK)/revision_$(1) $(4) timeout $(HANDOFF_TIMEOUT) $(3) flow/handoff.tcl \
+	    > $(HANDOFF_WORK)/revision_$(1)/$(2).log 2>&1 \
+	    || { tail -20 $(HANDOFF_WORK)/revision_$(1)/$(2).log; echo "FAIL: handoff $(1) $(2), see $(HANDOFF_WORK)/revision_$(1)/$(2).log"; exit 1; }; \
+	    echo "handoff: revision $(1), $(2) took $$(( $$(date +%s) - start )) s"
+	@grep -E "^handoff:" $(HANDOFF_WORK)/revision_$(1)/$(2).log
+endef
+
+# Run one check session: $(1) revision, $(2) log name, $(3) variables
+define handoff_check
+	@mkdir -p $(HANDOFF_WORK)/revision_$(1)/check
+	@rm -f $@
+	@start=$$(date +%s); HANDOFF_REVISION=$(1) HANDOFF_DIR=$(HANDOFF_DIR)/revision_$(1) HANDOFF_WORK=$(HANDOFF_WORK)/revision_$(1) \
+	    HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_$(1)) HANDOFF_REPORT=$(HANDOFF_REPORT_$(1)) $(3) \
+	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_WORK)/revision_$(1)/check/$(2).log 2>&1; \
+	    status=$$?; grep -E "^(PASS|FAIL|check:)" $(HANDOFF_WORK)/revision_$(1)/check/$(2).log; \
+	    echo "check: revision $(1), $(2) took $$(( $$(date +%s) - start )) s"; \
+	    if [ $$status -ne 0 ] || ! grep -q "^check: .*, no findings$$" $(HANDOFF_WORK)/revision_$(1)/check/$(2).log; then \
+	        tail -3 $(HANDOFF_WORK)/revision_$(1)/check/$(2).log; \
+	        echo "FAIL: handoff check $(1) $(2) (exit $$status), see $(HANDOFF_WORK)/revision_$(1)/check/$(2).log"; exit 1; fi
+	@touch $@
+endef
+
+# Views and checks of one revision: $(1) revision
+define handoff_revision
+HANDOFF_OUT_$(1) := $(HANDOFF_DIR)/revision_$(1)
+HANDOFF_RUN_$(1) := $(HANDOFF_WORK)/revision_$(1)
+HANDOFF_SPEF_$(1) := $(HANDOFF_DIR)/revision_$(1)/$(TOP)_slow_1p08V_125C.spef $(HANDOFF_DIR)/revision_$(1)/$(TOP)_fast_1p32V_m40C.spef \
+    $(HANDOFF_WORK)/revision_$(1)/$(TOP)_typ_1p20V_25C.spef
+HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/revision_$(1)/$(TOP),.gds .lef .v) \
+    $(HANDOFF_DIR)/revision_$(1)/$(TOP)_slow_1p08V_125C.spef $(HANDOFF_DIR)/revision_$(1)/$(TOP)_fast_1p32V_m40C.spef \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(corner).lib)
+
+handoff-views-$(1): $$(HANDOFF_VIEWS_$(1))
+
+# Abstract and netlist, by the router
+$(HANDOFF_WORK)/revision_$(1)/stamps/abstract.sha256: FORCE
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.odb flow/handoff.tcl tools/tools.mk)
+
+$(HANDOFF_DIR)/revision_$(1)/$(TOP).lef $(HANDOFF_DIR)/revision_$(1)/$(TOP).v &: $(HANDOFF_WORK)/revision_$(1)/stamps/abstract.sha256
+	$$(call handoff_session,$(1),abstract,$$(PNR_RUN))
+
+# Parasitics, by OpenROAD as sign-off extracts them
+$(HANDOFF_WORK)/revision_$(1)/stamps/spef.sha256: FORCE
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.def $$(HANDOFF_LEFS) $$(HANDOFF_RULES) flow/handoff.tcl)
+
+$$(HANDOFF_SPEF_$(1)) &: $(HANDOFF_WORK)/revision_$(1)/stamps/spef.sha256
+	$$(call handoff_session,$(1),spef,$$(HANDOFF_OPENROAD))
+
+# Standalone constraints of each mode, by OpenROAD
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_WORK)/revision_$(1)/stamps/sdc_$(mode).sha256: $$(HANDOFF_SPEF_$(1)) FORCE
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.def $$(HANDOFF_SDC_$(1)_$(mode)) /opt/signoff/sdc.tcl $$(HANDOFF_SPEF_$(1)) \
+	    $$(HANDOFF_LEFS) $$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_libraries,$$(corner))) flow/handoff.tcl)
+
+$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(mode).sdc: $(HANDOFF_WORK)/revision_$(1)/stamps/sdc_$(mode).sha256
+	$$(call handoff_session,$(1),sdc_$(mode),$$(HANDOFF_OPENROAD),HANDOFF_SDC=$$(HANDOFF_SDC_$(1)_$(mode)))
+)
+
+# Functional constraints for the timing models
+# write_timing_model counts a port's driving cell into every arc, so the
+# models are written from a copy of the constraints without set_driving_cell.
+$(HANDOFF_WORK)/revision_$(1)/model_func.sdc: $(HANDOFF_DIR)/revision_$(1)/$(TOP)_func.sdc
+	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@.new
+	@if grep -n set_driving_cell $$@.new; then echo "FAIL: $$@ still sets a driving cell"; rm -f $$@.new; exit 1; fi
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; touch $$@; else mv -f $$@.new $$@; fi
+
+# Timing models, by the router, one corner a session
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_WORK)/revision_$(1)/stamps/model_$(corner).sha256: $(HANDOFF_WORK)/revision_$(1)/model_func.sdc $$(HANDOFF_SPEF_$(1)) FORCE
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_WORK)/revision_$(1)/model_func.sdc \
+	    $$(filter %_$(corner).spef,$$(HANDOFF_SPEF_$(1))) $$(call handoff_libraries,$(corner)) flow/handoff.tcl tools/tools.mk)
+
+$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(corner).lib: $(HANDOFF_WORK)/revision_$(1)/stamps/model_$(corner).sha256
+	$$(call handoff_session,$(1),model_$(corner),$$(PNR_RUN),HANDOFF_SDC=$(HANDOFF_WORK)/revision_$(1)/model_func.sdc)
+)
+
+# Copy of the GDS
+$(HANDOFF_WORK)/revision_$(1)/stamps/gds.sha256: FORCE
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.gds)
+
+$(HANDOFF_DIR)/revision_$(1)/$(TOP).gds: $(HANDOFF_WORK)/revision_$(1)/stamps/gds.sha256
+	@mkdir -p $$(@D)
+	cp $$(HANDOFF_LAYOUT_$(1))/final.gds $$@
+
+# Read the views back
+$(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256: $$(HANDOFF_VIEWS_$(1)) FORCE
+	$$(call content_stamp,$$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_SPEF_$(1)) $$(wildcard $$(HANDOFF_REPORT_$(1))) \
+	    $$(HANDOFF_LAYOUT_$(1))/final.def $$(HANDOFF_LAYOUT_$(1))/final.gds \
+	    $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_SDC_$(1)_$(mode))) scripts/check_handoff.tcl)
+
+$(HANDOFF_WORK)/revision_$(1)/check/views.pass: $(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256
+	$$(call handoff_check,$(1),views,CHECK_STEP=views)
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_WORK)/revision_$(1)/check/timing_$(mode)_$(corner).pass: $(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256
+	$$(call handoff_check,$(1),timing_$(mode)_$(corner),CHECK_STEP=timing CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	    HANDOFF_MODE_SDC=$$(HANDOFF_SDC_$(1)_$(mode)))
+))
+
+$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_WORK)/revision_$(1)/check/flat_$(corner).pass: $(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256
+	$$(call handoff_check,$(1),flat_$(corner),CHECK_STEP=flat CHECK_CORNER=$(corner))
+
+$(HANDOFF_WORK)/revision_$(1)/check/model_$(corner).pass: $(HANDOFF_WORK)/revision_$(1)/check/flat_$(corner).pass
+	$$(call handoff_check,$(1),model_$(corner),CHECK_STEP=model CHECK_CORNER=$(corner) \
+	    CHECK_MODEL=$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(corner).lib)
+)
+
+HANDOFF_CHECKS_$(1) := $(HANDOFF_WORK)/revision_$(1)/check/views.pass \
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/revision_$(1)/check/timing_$(mode)_$(corner).pass)) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/revision_$(1)/check/model_$(corner).pass)
+
+handoff-check-$(1): $$(HANDOFF_CHECKS_$(1))
+	@echo "PASS: hand-off views of revision $(1) in $(HANDOFF_DIR)/revision_$(1)"
+
+handoff-$(1): handoff-views-$(1) handoff-check-$(1)
+endef
+
+$(eval $(call handoff_revision,a))
+$(eval $(call handoff_revision,b))
+
+# The layout flow builds revision A's inputs
+$(HANDOFF_WORK)/revision_a/stamps/abstract.sha256: $(FINAL_DB)
+$(HANDOFF_WORK)/revision_a/stamps/spef.sha256: $(FINAL_DEF)
+$(HANDOFF_WORK)/revision_a/stamps/gds.sha256: $(FINAL_GDS)
+
+handoff: handoff-a handoff-b
+
+# See the check fail on a model with one arc changed and on an SDC with a
+# shorter clock period
+HANDOFF_BAD := $(HANDOFF_WORK)/tests
+
+test-handoff-check: $(HANDOFF_WORK)/revision_a/check/flat_slow_1p08V_125C.pass $(HANDOFF_VIEWS_a)
+	@mkdir -p $(HANDOFF_BAD)
+	@echo "test: model check on revision A's slow model with the setup of bpm_valid 0.1 ns shorter"
+	tclsh tests/cases/handoff/shift_arc.tcl $(HANDOFF_DIR)/revision_a/$(TOP)_slow_1p08V_125C.lib \
+	    $(HANDOFF_BAD)/$(TOP)_slow_1p08V_125C.lib bpm_valid setup_rising -0.1
+	@if HANDOFF_REVISION=a HANDOFF_DIR=$(HANDOFF_DIR)/revision_a HANDOFF_WORK=$(HANDOFF_WORK)/revision_a \
+	    CHECK_STEP=model CHECK_CORNER=slow_1p08V_125C CHECK_MODEL=$(HANDOFF_BAD)/$(TOP)_slow_1p08V_125C.lib \
+	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/model.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/model.log; echo "FAIL: the model check passed a changed arc"; exit 1; fi
+	@grep -E "^FAIL" $(HANDOFF_BAD)/model.log
+	@grep -q "^FAIL handoff_a_model_port_slow_1p08V_125C bpm_valid setup slack: model .*difference [+]0[.]1" $(HANDOFF_BAD)/model.log \
+	    || { tail -5 $(HANDOFF_BAD)/model.log; echo "FAIL: the model check failed for another reason"; exit 1; }
+	@if grep "^FAIL" $(HANDOFF_BAD)/model.log | grep -v " bpm_valid setup "; then \
+	    echo "FAIL: the model check found more than the changed arc"; exit 1; fi
+	@echo "PASS: the model check rejects a changed arc"
+	@echo "test: timing check on revision A's functional SDC with the clk period 0.1 ns shorter"
+	@rm -rf $(HANDOFF_BAD)/views && mkdir -p $(HANDOFF_BAD)/views
+	@for view in $(HANDOFF_VIEWS_a); do ln -s $(abspath $$view) $(HANDOFF_BAD)/views/; done
+	rm $(HANDOFF_BAD)/views/$(TOP)_func.sdc
+	sed -f tests/cases/handoff/shorter_period.sed $(HANDOFF_DIR)/revision_a/$(TOP)_func.sdc > $(HANDOFF_BAD)/views/$(TOP)_func.sdc
+	@grep -q "^create_clock -name clk -period 9.608000 " $(HANDOFF_BAD)/views/$(TOP)_func.sdc \
+	    || { echo "FAIL: the bad SDC has no shorter period"; exit 1; }
+	@if HANDOFF_REVISION=a HANDOFF_DIR=$(HANDOFF_BAD)/views HANDOFF_WORK=$(HANDOFF_WORK)/revision_a HANDOFF_LAYOUT=$(HANDOFF_LAYOUT_a) \
+	    HANDOFF_REPORT=$(HANDOFF_REPORT_a) HANDOFF_MODE_SDC=$(HANDOFF_SDC_a_func) CHECK_STEP=timing CHECK_MODE=func CHECK_CORNER=slow_1p08V_125C \
+	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/timing.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/timing.log; echo "FAIL: the timing check passed a changed clock period"; exit 1; fi
+	@grep -E "^FAIL" $(HANDOFF_BAD)/timing.log
+	@grep -q "^FAIL handoff_a_setup_slack_func_slow_1p08V_125C_ns .*difference -0[.]1" $(HANDOFF_BAD)/timing.log \
+	    || { tail -5 $(HANDOFF_BAD)/timing.log; echo "FAIL: the timing check failed for another reason"; exit 1; }
+	@echo "PASS: the timing check rejects a changed clock period"

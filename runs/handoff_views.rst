@@ -1,0 +1,238 @@
+Hand-off views of revisions A and B
+===================================
+
+``make handoff`` writes the views that the chip integration takes for
+``fofb_engine``, one folder for each revision, and reads each view back
+against sign-off. Revision A's views come from the routed build in
+``build/pnr``, the one whose DEF (sha256 ``f3a47268...``) sign-off judged in
+``build/signoff_full``. Revision B's come from ``build/revb`` and its own
+constraints. Every figure below comes from ``make -j2 handoff-a``, ``make -j2
+-k handoff-b`` and ``make test-handoff-check`` on the working tree of this
+change, unless it is said to come from a session by hand.
+
+Views
+-----
+
+Each folder ``build/handoff/revision_a`` and ``revision_b`` contains the
+files below. Sessions, logs and the check's own files go to
+``build/handoff_work``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Written by
+   * - ``fofb_engine.gds``
+     - copy of the layout's merged GDS
+     - make
+   * - ``fofb_engine.lef``
+     - abstract with the pins as placed, the keep-out open on every layer
+     - the router
+   * - ``fofb_engine.v``
+     - netlist without fill cells (36,550 cells)
+     - the router
+   * - ``fofb_engine_slow_1p08V_125C.spef``, ``_fast_1p32V_m40C.spef``
+     - parasitics at maximum and minimum RC
+     - OpenROAD
+   * - ``fofb_engine_func.sdc``, ``_shift.sdc``
+     - standalone constraints of each mode
+     - OpenROAD
+   * - ``fofb_engine_slow_1p08V_125C.lib``, ``_typ_1p20V_25C.lib``,
+       ``_fast_1p32V_m40C.lib``
+     - timing model of the functional mode, one session a corner
+     - the router
+
+The abstract is written after the floorplan's six obstructions over the
+keep-out (Metal1 to TopMetal1, from the core's north-east corner at
+1870.08, 1286.64 um out to the die edge) are cleared in the session, so that
+the top level can route over that corner. The other obstructions stay, and
+cover 97.9% of the die on Metal1, 76.7% on Metal2, 76.8% on Metal3, 69.4% on
+Metal4, 35.9% on Metal5 and 96.0% on TopMetal1.
+
+The parasitics are derived as sign-off derives its corners. The routed DEF
+is extracted once in OpenROAD with the kit's ``IHP_rcx_patterns.rules``,
+after the cut resistances that sign-off sets (Cont 22, Via1 to Via4 20,
+TopVia1 4 and TopVia2 2.2 ohms), and the capacitance unit is then set to
+1.12 pF for the slow corner and 0.88 pF for the fast one. The unscaled file
+is kept in the work folder for the typical model. Both hand-off files are
+identical to ``build/signoff_full/parasitics/*.spef`` apart from the date
+line.
+
+The standalone SDC is written with write_sdc after the project's SDC has
+been read on the routed design with all three corners and their parasitics
+loaded. The port budgets then count from one reference pin for every corner
+(``u_ahb_slave.hrdata[0]$_DFFE_PP0P_/CLK`` for ``hclk`` and
+``u_residual_store.gen_plane[1].entries[45][12]$_DFF_P_/CLK`` for ``clk``),
+where sign-off picks one pin at each corner. Sign-off's settings that are
+not SDC (on-chip variation, recovery and removal checks, clock gating
+checks) are set by the reading session, as sign-off sets them.
+
+The timing models are written from a copy of the functional SDC without
+any set_driving_cell, with only that corner's Liberty and parasitics
+loaded. The standard cells are read from the platform's Liberty, as
+sign-off reads them. The kit's 256x64 SRAM view is byte for byte the copy
+that sign-off mends, so it is read directly.
+
+Read-back check
+---------------
+
+``scripts/check_handoff.tcl`` runs in OpenROAD, one session for each mode
+and corner, and prints ``PASS`` or ``FAIL`` lines. It times the hand-off
+netlist with the hand-off SPEF and SDC and compares worst setup and hold with
+sign-off's figures, after checking that the sign-off report was made from the
+same DEF and the same constraints. For revision A it gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - func, slow
+     - 1.5633
+     - 1.5633
+     - 0.1966
+     - 0.1966
+   * - func, typical
+     - 2.8325
+     - 2.8318
+     - 0.1068
+     - 0.1068
+   * - func, fast
+     - 3.4386
+     - 3.4378
+     - 0.0504
+     - 0.0504
+   * - shift, slow
+     - 7.6024
+     - 7.6024
+     - 0.1966
+     - 0.1966
+   * - shift, typical
+     - 8.4728
+     - 8.4728
+     - 0.1068
+     - 0.1068
+   * - shift, fast
+     - 8.9497
+     - 8.9497
+     - 0.0504
+     - 0.0504
+
+Slacks are in ns. The largest difference is 0.8 ps, from the reference pin,
+against a tolerance of 5 ps. The eight inputs that nothing reads
+(``hburst``, ``hprot``, ``htrans[0]``) have no wire and no parasitics, and
+every other driver is annotated.
+
+The model check times each corner's model in a top of its own and the flat
+netlist with the same constraints, both without driving cells and without
+reference pins, so that every port counts from the clock edge, and compares
+the setup and hold slack of each port. Of 348 port slacks at each corner,
+the most optimistic model slack was 0.8 ps over flat timing (tolerance
+10 ps). The most pessimistic was ``setpoint_ready`` hold, 29.8 ps under flat
+timing at the slow corner, 18.8 ps at typical and 13.4 ps at fast
+(tolerance 40 ps). In a session by hand, the router's own timer gave that
+path the model's slack
+(-0.9638 ns), since it read 0.1234 ns for the fall of ``_23846_``
+(sg13g2_a22oi_1), where OpenROAD read 0.1494 ns. ``rst_n`` and ``hresetn``
+are bounded by set_max_delay ``-ignore_clock_latency``, which a model cannot
+hold, and their model slacks are 0.15 to 0.33 ns over the flat bound. They
+are printed and not judged.
+
+Two findings on the models need the integrator's attention. The router's
+clock-to-output arcs are nominal, while its setup and hold arcs include the
+SDC's 5% derates. In a first version of the check, which left the derates off
+the model, every output slack came out optimistic by 5% of its delay (``bpm_ready`` setup 0.213 ns at the slow
+corner, 4.486 ns flat against 4.272 ns in the model). With the SDC's
+set_timing_derate on the model, as the top level sets it on its own cells,
+the outputs agree to the figures above. OpenROAD's own write_timing_model
+was tried once by hand on the same inputs at the slow corner, and its model
+was then put through the model check. It writes one late arc per output and
+scalar checks, and all 348 port slacks missed, by up to 1.45 ns
+(``bpm_ready`` hold), so the router's models are kept.
+
+The router's write_sdc could not serve for the standalone SDC. With three
+corners loaded it names the slow corner's Liberty library on every
+set_driving_cell, a name outside the views, so OpenROAD writes the SDC.
+
+Revision B
+----------
+
+Revision B's rules were first run on a copy of ``build/pnr`` in the work
+folder, with ``REVB_DIR`` pointing at it, since ``build/revb`` did not exist
+then. ``build/revb`` appeared during this work with a first ECO round that
+changed no cell (its ``final.odb`` and ``final.def`` equal revision A's), and
+``make -j2 -k handoff-b`` was then run on it as well. The views in
+``build/handoff/revision_b`` come from that run, in 1 to 36 s a session and
+2 min 2 s in all. The model check passed at every corner, with the same
+largest differences as revision A. Timed with revision B's constraints, the
+hand-off views give these worst slacks in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func
+     - Hold, func
+     - Setup, shift
+     - Hold, shift
+   * - slow
+     - 1.5633
+     - 0.1766
+     - 7.6024
+     - 0.1766
+   * - typical
+     - 2.8325
+     - 0.0868
+     - 8.4728
+     - 0.0868
+   * - fast
+     - 3.4386
+     - 0.0304
+     - 8.9497
+     - 0.0304
+
+There is no ``build/signoff_revb/report.json`` yet, so the check fails on the
+missing report and the missing sign-off parasitics, as it must, and
+``make handoff`` fails until revision B is signed off. Pointed at revision A's
+report instead (``HANDOFF_REPORT_b``, on the stand-in), it failed for the
+right reasons: the report was not made with revision B's constraints, and
+every hold slack was exactly 20 ps below sign-off's, which is the raised hold
+uncertainty. Setup agreed within 0.8 ps.
+
+Check on bad inputs
+-------------------
+
+``make test-handoff-check`` passes only if the check fails for the expected
+reason on two bad inputs:
+
+- revision A's slow model with the setup of ``bpm_valid`` 0.1 ns shorter
+  (``tests/cases/handoff/shift_arc.tcl``), rejected with a model slack
+  0.1002 ns over flat timing and no other finding,
+- the functional SDC with the ``clk`` period 0.1 ns shorter
+  (``tests/cases/handoff/shorter_period.sed``), rejected with a setup slack
+  of 1.4633 ns against sign-off's 1.5633 ns.
+
+Run times
+---------
+
+From empty folders, ``make -j2 handoff-a`` took 1 min 43 s of wall time:
+the abstract under 1 s, extraction 14 s, each SDC 27 s, each model 2 s,
+each timing session of the check 10 to 12 s and each model comparison 1 s.
+A second run after touching the scripts redid nothing (1.8 s). The tests
+took 13 s.
+
+What is not checked
+-------------------
+
+- Only the functional mode has timing models. The shift mode is timed in
+  the check but has no Liberty view.
+- The models carry no power data, and the check does not compare pin
+  capacitances or transition limits with the flat design.
+- Revision B's views were written from an ECO round that changed nothing,
+  and its sign-off comparison waits for ``build/signoff_revb``.
+- The GDS is the layout's own file, checked for equality and its header
+  record only.
