@@ -1,0 +1,714 @@
+Integration notes
+=================
+
+``fofb_engine`` is a flat hard block in IHP SG13G2, 2,054.88 x 1,470.42 um,
+with eight SRAMs inside, a core clock ``clk`` at 9.708 ns and an AHB-Lite
+slave on ``hclk`` at 20 ns. It takes its supplies from TopMetal1 straps,
+uses no layer above TopMetal1, and leaves a keep-out in its north-east corner
+for you. The ports and their behaviour are described in the interface
+description, and the function in the specification.
+
+Every figure here comes from one of two runs on the same layout:
+
+- The sign-off run, ``make signoff`` on commit ``d173256``, the sign-off of
+  revision A, which gave SIGNOFF PASS with 30 checks passed and every own
+  check passing.
+- The integration run, ``make integration-figures`` on the routed DEF,
+  the GDS and the slow and fast parasitics of that sign-off run, timed in
+  OpenROAD with the Liberty views that sign-off reads, one corner a session.
+
+The integration run gives sign-off's worst setup and hold slack to 0.1 ps at
+the slow and fast corners (setup 1.5633 and 3.4378 ns, hold 0.1966 and
+0.0504 ns), so its figures are those of sign-off's timing.
+
+Outline and core
+----------------
+
+The origin is the lower-left corner of the die. The outline is a plain
+rectangle. Its area, 3,021,537 um2, is held as a sign-off goal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Object
+     - Lower left (um)
+     - Upper right (um)
+   * - Die
+     - (0, 0)
+     - (2,054.88, 1,470.42)
+   * - Core (rows)
+     - (4.80, 3.78)
+     - (2,050.08, 1,466.64)
+   * - Keep-out
+     - (1,870.08, 1,286.64)
+     - (2,054.88, 1,470.42)
+
+The six coefficient SRAMs stand in two rows along the north and south edges,
+the orbit SRAM on the west edge and the state SRAM on the east edge, south of
+the keep-out. The picture in the README shows them.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is the 180 x 180 um corner of the core, carried out to the two
+die edges. It has a hard placement blockage and routing obstructions on
+Metal1 to TopMetal1. The integration run found no cell, no signal wire, no
+supply shape and no pin shape in it. It is left to you. You may route through
+it on every layer, and your own cells or structures may stand in it once your
+floorplan frees the region from the block's rectangle. The three supply
+straps of each net that would cross it end below it, at about y = 1,285 um.
+
+Pins
+----
+
+Signal pins are on Metal3 on the west and east edges (0.72 x 0.20 um) and on
+Metal4 on the south edge (0.20 x 0.72 um), each touching the die edge. The
+north edge has no signal pin. The table gives the span of each group as
+placed in the integration run (pin centres). The abstract LEF and
+``build/integration/slow/pins.tsv`` of that run give every pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Layer
+     - Span along the edge (um)
+   * - West
+     - ``bpm_valid``, ``bpm_data[31:0]`` (in), ``bpm_ready`` (out)
+     - 34
+     - Metal3
+     - y 477.54 to 505.26, south of the orbit SRAM
+   * - East
+     - ``setpoint_ready`` (in), ``setpoint_valid``, ``setpoint_data[31:0]``
+       (out)
+     - 34
+     - Metal3
+     - y 293.58 to 323.82, south of the state SRAM
+   * - South
+     - AHB inputs (63) and outputs (34)
+     - 97
+     - Metal4
+     - x 14.88 to 361.44
+   * - South
+     - ``hresetn``, ``hclk``
+     - 2
+     - Metal4
+     - x 315.36 and 325.92, among the AHB pins
+   * - South
+     - ``clk``
+     - 1
+     - Metal4
+     - x 1,673.76
+   * - South
+     - ``rst_n``, ``sample_tick``, ``test_mode``, ``scan_en``
+     - 4
+     - Metal4
+     - x 1,693.92, 1,694.88, 1,695.84 and 1,696.80
+   * - South
+     - ``scan_in[5:0]``, ``scan_out[7:0]``
+     - 14
+     - Metal4
+     - x 1,697.76 to 1,710.24
+   * - South
+     - ``scan_in[6]``, ``scan_in[7]``
+     - 2
+     - Metal4
+     - x 2,038.56 and 2,039.52
+
+Supplies
+--------
+
+``VDD`` and ``VSS`` are pins on TopMetal1 only. They are the straps of the
+block's grid, which run north to south over the whole height of the die, and
+every strap is a pin along its whole length (99 pin shapes a net, the straps
+and short pieces at the die edges).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Pitch
+     - Strap centres (x, um)
+     - Length
+   * - ``VSS``
+     - 34
+     - 4.0 um
+     - 60 um
+     - 24.80 + 60k, k = 0 to 33 (24.80 to 2,004.80)
+     - y 0 to 1,470.42, and the 3 east of x = 1,870 to 1,285.00
+   * - ``VDD``
+     - 34
+     - 4.0 um
+     - 60 um
+     - 36.80 + 60k, k = 0 to 33 (36.80 to 2,016.80)
+     - y 0 to 1,470.42, and the 3 east of x = 1,870 to 1,285.83
+
+The first ``VSS`` strap lies 20 um east of the core's west edge, and each
+``VDD`` strap 12 um east of its ``VSS`` strap (8 um of space). Under the
+straps, Metal1 rails run along every cell row, and stacked vias join each
+rail to every strap of its net. The SRAMs' own supply pins are on Metal4.
+Over the six coefficient SRAMs, Metal5 stripes (2 um at a 24 um pitch) join
+them to TopMetal1. Over the turned orbit and state SRAMs, TopMetal1 meets
+the Metal4 pins through stacked vias.
+
+Supply drop
+~~~~~~~~~~~
+
+The sign-off run analysed the static drop with ideal supplies on all 99 pin
+shapes of each net, so that every strap was held at 1.2 V (or 0 V) along its
+whole length, and with each instance's power from the bench's workload at
+the typical corner, 20.62 mW in all (17.2 mA).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Share of 1.2 V
+     - Where (um)
+   * - ``VDD``
+     - 1.87 mV
+     - 0.156%
+     - (902.0, 968.0), middle of the block
+   * - ``VSS``
+     - 1.88 mV
+     - 0.157%
+     - (895.3, 963.7), middle of the block
+
+Of a 3% budget, 2.84% (34.1 mV) is left for your grid, counted up to every
+point of the straps. The drop along the straps themselves belongs to your
+share, because sign-off held them ideal. As a rough estimate from these
+figures, a strap (0.021 ohm a square, 367 squares, 7.7 ohm end to end) that
+carries its 1/34 of the workload current, about 0.5 mA, drops about 2 mV
+(0.16%) when you feed it from one end only and about 0.5 mV when you feed it
+from both ends. TopMetal2 stripes across the straps shorten that further.
+Current density in the straps and vias was not checked.
+
+Routing layers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use inside the block
+     - Wire, sign-off run
+   * - Metal1
+     - cell rails, pin access
+     - 57.6 mm
+   * - Metal2
+     - signals, SRAM signal pins
+     - 518.8 mm
+   * - Metal3
+     - signals, west and east pins
+     - 932.3 mm
+   * - Metal4
+     - signals, south pins, SRAM supply pins
+     - 556.9 mm
+   * - Metal5
+     - signals, supply stripes over the coefficient SRAMs
+     - 395.6 mm
+   * - TopMetal1
+     - supply straps only
+     - no signal
+   * - TopMetal2
+     - nothing
+     - no signal
+
+The sign-off run found no net above Metal5 and no supply above TopMetal1, and
+the integration run found no TopMetal2 shape in the GDS. TopMetal2 is
+therefore yours over the whole block. The SRAMs obstruct Metal1 to Metal4
+inside, and the block's routing fills Metal1 to Metal5 elsewhere, so you
+should not route over the block below TopMetal2 except in the keep-out.
+
+Clocks
+------
+
+``clk`` (9.708 ns, 103 MHz) runs the engine and ``hclk`` (20 ns, 50 MHz) runs
+only the AHB slave. They are asynchronous to each other, and the only paths
+between them are the crossings of the access handshake (see Crossing
+exceptions). In scan shift both run at 40 ns (25 MHz) from the tester.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The insertion delay is the clock arrival at the register clock pins,
+measured from the port, midway between the early and late arrival, which
+removes the constraints' 5% derate. The SDC drives each port with an
+``sg13g2_buf_4``, and the figures hold for that edge rate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Insertion, least to most (ns)
+     - Mean (ns)
+     - Port load (fF)
+   * - ``clk``
+     - slow, 1.08 V, 125 C
+     - 6,148
+     - 1.573 to 2.083
+     - 1.682
+     - 16.3 to 16.9
+   * - ``clk``
+     - fast, 1.32 V, -40 C
+     - 6,148
+     - 0.686 to 0.861
+     - 0.726
+     - 18.7 to 19.2
+   * - ``hclk``
+     - slow
+     - 93
+     - 0.495 to 0.499
+     - 0.498
+     - 69.1 to 69.7
+   * - ``hclk``
+     - fast
+     - 93
+     - 0.204 to 0.208
+     - 0.206
+     - 60.2 to 60.7
+
+Figures of the integration run. The means equal the sign-off run's clock
+arrival figures (1.682, 0.726, 0.498 and 0.206 ns). The ``clk`` pin drives
+the root buffer of its tree (``sg13g2_buf_16``) 5 um inside the edge. The
+``hclk`` pin drives its root buffer about 470 um north of the pin, so most of
+its load is wire. The sign-off run measured 74 ps of slew at most on the clock
+pins at the typical corner (limit 150 ps), and the registers on port paths
+within 0.098 ns of the mean on ``clk`` and 0.002 ns on ``hclk`` at the slow
+corner.
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock pin has a buffer of its own, hung from an earlier point of
+the ``clk`` tree, so that it is clocked ahead of the registers around it (the
+registers that launch the worst hold path into each of its inputs or capture
+a path from its clock pin). The target is 0.3 to 0.5 ns ahead on average at
+the slow corner. You need not do anything for it, but a flat analysis at chip
+level will see these arrivals.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Clock pin, slow (ns)
+     - Ahead, slow (ns)
+     - Clock pin, fast (ns)
+     - Ahead, fast (ns)
+   * - Coefficient 0
+     - 1.407
+     - 0.441
+     - 0.581
+     - 0.189
+   * - Coefficient 1
+     - 1.350
+     - 0.502
+     - 0.564
+     - 0.205
+   * - Coefficient 2
+     - 1.467
+     - 0.405
+     - 0.605
+     - 0.174
+   * - Coefficient 3
+     - 1.424
+     - 0.410
+     - 0.622
+     - 0.153
+   * - Coefficient 4
+     - 1.496
+     - 0.387
+     - 0.637
+     - 0.156
+   * - Coefficient 5
+     - 1.343
+     - 0.504
+     - 0.594
+     - 0.188
+   * - Orbit
+     - 1.199
+     - 0.470
+     - 0.520
+     - 0.196
+   * - State
+     - 1.328
+     - 0.337
+     - 0.586
+     - 0.143
+   * - All, over their 653 registers
+     - 1.199 to 1.496
+     - 0.471
+     - 0.520 to 0.637
+     - 0.187
+
+Figures of the integration run. The project's own metrics check in the
+sign-off run, which reads the router's nominal extraction and the kit's cell
+Liberty, gave 0.448 ns at the slow corner and 0.189 ns at the fast one.
+
+Port budgets
+------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The constraints name a reference register whose clock arrives
+nearest the mean (1.682 ns after the ``clk`` port at the slow corner and
+0.726 ns at the fast one, 0.498 and 0.206 ns for ``hclk``), and each input
+and output delay is taken from that register's clock edge. An input budget is
+the time that your side may take, from that edge, to present the data at the
+pin. An output budget is the time that your side needs from the pin to the
+next edge. Balance your registers on these interfaces to the block's mean
+insertion delay. A register of yours whose clock arrives later than the mean
+loses that difference on paths into the block and gains it on paths out of
+it, and the reverse for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max / min (ns)
+     - Output delay, max / min (ns)
+     - Slack left, setup slow / hold fast (ns)
+   * - ``bpm_valid``, ``bpm_data``
+     - ``clk``
+     - 4.9 / 0.0
+     -
+     - 1.781 / 0.102
+   * - ``bpm_ready``
+     - ``clk``
+     -
+     - 4.9 / 0.0
+     - 1.745 / 0.320
+   * - ``sample_tick``
+     - ``clk``
+     - 3.4 / 0.0
+     -
+     - 2.286 / 0.296
+   * - ``setpoint_ready``
+     - ``clk``
+     - 3.9 / 0.0
+     -
+     - 2.653 / 0.222
+   * - ``setpoint_valid``, ``setpoint_data``
+     - ``clk``
+     -
+     - 3.9 / 0.0
+     - 4.337 / 0.165
+   * - AHB inputs
+     - ``hclk``
+     - 9.0 / 0.0
+     -
+     - 7.871 / 0.198
+   * - ``hreadyout``, ``hresp``, ``hrdata``
+     - ``hclk``
+     -
+     - 9.0 / 0.0
+     - 8.981 / 0.235
+   * - ``scan_in[6:0]``
+     - ``clk``
+     - 4.854 / 0.0
+     -
+     - 2.961 / 0.137
+   * - ``scan_out[6:0]``
+     - ``clk``
+     -
+     - 4.854 / 0.0
+     - 2.656 / 0.317
+   * - ``scan_in[7]``
+     - ``hclk``
+     - 10.0 / 0.0
+     -
+     - 8.242 / 0.296
+   * - ``scan_out[7]``
+     - ``hclk``
+     -
+     - 10.0 / 0.0
+     - 7.668 / 0.520
+   * - ``rst_n``
+     - ``clk``
+     - bounded to 9.708 ns, no hold check
+     -
+     - 5.324 / not timed
+   * - ``hresetn``
+     - ``hclk``
+     - bounded to 9.708 ns, no hold check
+     -
+     - 8.407 / not timed
+
+The budgets are those of the functional mode. Each input is driven by an
+``sg13g2_buf_4`` and each output loaded with 20 fF. The clock uncertainty is
+0.29 ns for setup on ``clk``, 0.60 ns on ``hclk`` and 0.04 ns for hold on
+both, with derates of 5% early and late on cells and nets. The slack is what
+the block leaves inside its own part of the path at these budgets (figures of
+the integration run), and you should time your side with the Liberty views
+rather than spend it. The AHB outputs come straight from registers. In the
+shift mode every port that is not held constant has half of the 40 ns period
+outside, against its own clock.
+
+Resets
+------
+
+Both resets are active low and asynchronous to both clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Taken in by
+     - Clears
+     - After its release
+   * - ``rst_n``
+     - 8 ``clk`` cycles and 4 ``hclk`` cycles
+     - a synchronizer that asserts and releases it on ``clk``, and a
+       core-reset status in four ``hclk`` stages
+     - the engine, the access port and its synchronizers, and the AHB slave's
+       request, but no SRAM contents
+     - AHB transfers get ERROR until the status clears. The initialization
+       pass then runs for about 460 ``clk`` cycles.
+   * - ``hresetn``
+     - 8 ``clk`` cycles and 4 ``hclk`` cycles
+     - asserted asynchronously, released through two ``hclk`` stages
+     - the AHB slave and its synchronizers, while the core side cancels or
+       completes an access within that time
+     - the slave takes transfers from the third rising edge of ``hclk``
+
+With the nominal clocks the minimum is 80 ns (4 ``hclk`` cycles), and both
+clocks must run during it. The reset simulation of the sign-off run saw
+``bpm_ready`` rise two ``clk`` cycles after ``rst_n``, and every control
+output known after both resets. You can assert either reset alone or both
+together. With ``hresetn`` alone the engine runs on, and a sample completes
+while the fabric side is held. The bench asserts each reset alone and both
+together in every phase of a read and a write across the crossing (run
+``test=reset_phases``), releasing ``hresetn`` up to 30 ns before ``rst_n``. A
+transfer that a reset edge answers with ERROR, or that a fabric reset cuts
+off, may have been performed.
+
+In ``test_mode`` the synchronizers pass their reset port straight through, so
+a reset then reaches the flip-flops at once. In the shift mode both resets
+must be held high, or they clear the chains.
+
+Scan
+----
+
+The block has eight scan chains, stitched after placement. Chain ``n`` runs
+from ``scan_in[n]`` to ``scan_out[n]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each
+   * - 0, 1, 2, 4, 5
+     - ``clk``
+     - 878
+   * - 3, 6
+     - ``clk``
+     - 879
+   * - 7
+     - ``hclk``
+     - 93
+
+That is 6,241 scan flip-flops, every register of the block. A load of the
+longest chain takes 879 shift cycles, 35.2 us at 25 MHz. The scan shift
+simulation of the sign-off run shifted random data through all eight chains
+of the final netlist with no mismatch. Each chain ends on a flip-flop with a
+reset, so every ``scan_out`` is known after a reset, and each follows its
+last flip-flop in every mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Scan shift
+   * - ``scan_en``
+     - 0
+     - 1
+   * - ``test_mode``
+     - 0
+     - 1
+   * - ``rst_n``, ``hresetn``
+     - from your reset logic
+     - 1
+   * - ``clk``, ``hclk``
+     - 9.708 ns, 20 ns
+     - 40 ns each (25 MHz)
+
+``scan_en`` also drives the test enable of the clock gates, so they are open
+in shift. The sign-off run timed the shift mode with 7.602 ns of setup slack
+at the slow corner and 0.050 ns of hold at the fast one. Scan capture is not
+constrained in either mode and was not timed, and fault coverage was not
+measured.
+
+Crossing exceptions
+-------------------
+
+The Liberty views carry timing arcs at the ports and no path exceptions, case
+analysis or clock relations. If your analysis reads the block's netlist and
+parasitics (a flat analysis), keep the exceptions below, as the block's own
+constraints set them. If it reads the Liberty views, the two internal
+crossings are inside the model and already met, and you must still treat the
+two resets as asynchronous, hold ``scan_en`` and ``test_mode`` as the mode
+requires, and keep ``clk`` and ``hclk`` asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Exception
+     - Why
+   * - ``u_ahb_slave`` request and held address, write data and direction
+       (``hclk``)
+     - ``clk``
+     - ``set_max_delay 9.708 -ignore_clock_latency``, hold cut
+     - the request is synchronized in two stages and the held data stays
+       stable while it is high
+   * - ``u_access_port`` acknowledge and held read data (``clk``)
+     - ``hclk``
+     - ``set_max_delay 9.708 -ignore_clock_latency``, hold cut
+     - the acknowledge is synchronized in two stages and the read data is
+       held until the request falls
+   * - ``rst_n``
+     - every endpoint
+     - ``set_max_delay 9.708 -ignore_clock_latency``, hold cut
+     - it reaches only the core reset synchronizer and the core-reset status
+       stages, which resynchronize it
+   * - ``hresetn``
+     - every endpoint
+     - ``set_max_delay 9.708 -ignore_clock_latency``, hold cut
+     - it clears the fabric reset synchronizer, whose release is
+       resynchronized on ``hclk``
+   * - ``scan_en``, ``test_mode``
+     -
+     - case analysis 0 (functional) or 1 (shift)
+     - the scan muxes and the reset bypass are not timed in functional mode
+   * - ``rst_n``, ``hresetn``
+     -
+     - case analysis 1 (shift)
+     - the tester holds both high through the shift
+
+The sign-off run counted 18 exceptions over both modes, covering 342
+endpoints, each with a written reason and each matching paths. In shift mode the
+crossing bounds stay, although no chain crosses between the clocks.
+
+Hand-off views
+--------------
+
+``make handoff`` writes each revision's views into
+``build/handoff/revision_a`` and ``build/handoff/revision_b`` and reads them
+back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+     - Rests on
+   * - GDS
+     - the routed block with the kit's standard cells and SRAMs merged in
+     - the SRAM layouts as the kit delivers them, and no metal fill
+   * - Abstract LEF
+     - outline, pins, supply pins, obstructions
+     - the routed database
+   * - Liberty, slow, typical and fast
+     - timing arcs of the ports at 1.08 V 125 C, 1.2 V 25 C and 1.32 V
+       -40 C
+     - the functional constraints without their input driver, one corner a
+       session, with the SRAMs' -55 C views at the fast corner, since the kit
+       has none at -40 C
+   * - Netlist
+     - the routed netlist with stitched scan chains
+     - the kit's SRAM cells as instances, whose models you take from the kit
+   * - SPEF, slow and fast
+     - parasitics of every routed net
+     - the kit's extraction rules, which are nominal only, so the slow and
+       fast corners take their capacitance times 1.12 and 0.88, with nominal
+       resistance, as sign-off does
+   * - SDC, functional and shift
+     - each mode's constraints, written to be read on their own
+     - the block's own constraints of that mode, as given above
+
+All of them rest on the following, which you must cover at chip level:
+
+- The SRAMs are the kit's black boxes. DRC and LVS of the sign-off run did
+  not check inside them.
+- The RC corners are derived from one nominal rule set, not extracted with
+  corner rules.
+- The GDS holds no metal fill (the integration run found no fill shape). Your
+  fill covers the block.
+- The kit's density rules were not run on the block. The kit's extra DRC
+  rules were not run in the sign-off run either. They ran clean in a run of
+  their own on the layout built from commit ``d491a1b`` (run record
+  "Revision A extra DRC rules"), whose routed DEF is the one of ``87c2109``,
+  the layout that ``d173256`` builds (run record "Revision B forecast").
+
+Revisions
+---------
+
+Revision A ships unchanged to the first customer. Revision B is for the lead
+part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Revision B
+   * - Part
+     - first customer
+     - lead part
+   * - Database
+     - routed revision A, signed off on ``d173256``
+     - timing ECO of a copy of revision A's routed database
+   * - Hold uncertainty, both clocks, both modes
+     - 0.04 ns
+     - 0.06 ns
+   * - Maximum transition
+     - 1.2 ns
+     - 0.9 ns
+   * - Function, SRAMs and their places, pins, outline, clock tree
+     - as built
+     - frozen, as revision A
+   * - Changes allowed
+     -
+     - buffers added on data nets, cells resized, added or resized cells
+       moved, at most 3% of revision A's instances (1,096)
+   * - Constraints
+     - ``constraints/fofb_engine_func.sdc``, ``fofb_engine_shift.sdc``
+     - ``constraints/fofb_engine_revb_func.sdc``, ``fofb_engine_revb_shift.sdc``
+   * - Views
+     - ``build/handoff/revision_a``
+     - ``build/handoff/revision_b``
+
+Both revisions have the same outline, keep-out, pins, supply straps and port
+budgets, so one chip floorplan serves either. Take every view from the
+folder of the revision that your part uses, and do not mix the two.
+
+Revision B (not yet measured)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Revision B has not been signed off, and none of the figures above is a
+figure of revision B. Once its sign-off has run, the following will differ
+and must be taken from its own runs:
+
+- the hold slack of every path, checked with 0.06 ns of uncertainty, and the
+  transition of every net, held to 0.9 ns,
+- the netlist, GDS, SPEF and Liberty views, by the cells that the ECO adds or
+  resizes,
+- the supply drop, by the power of those cells,
+- the port slack and, where a resized register changes a clock pin's load,
+  the insertion delays and SRAM clock advance, which ``make
+  integration-figures`` measures again when it is given revision B's routed
+  DEF, GDS, functional constraints and sign-off folder.
+
+Its standalone SDC differ from revision A's only in the hold uncertainty and
+the maximum transition.
