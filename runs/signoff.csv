@@ -14,3 +14,18 @@ fofb_engine,setup_slack_ns,1.56328
 fofb_engine,synth_cells,29129
 fofb_engine,timed_endpoints,26539
 fofb_engine,wire_length_um,2.46116e+06
+fofb_engine_revb,bench_latency_cycles,621
+fofb_engine_revb,bench_sample_cycles,1523
+fofb_engine_revb,cell_area_um2,678401
+fofb_engine_revb,core_area_um2,2.99196e+06
+fofb_engine_revb,die_area_um2,3.02154e+06
+fofb_engine_revb,excepted_endpoints,342
+fofb_engine_revb,exceptions,18
+fofb_engine_revb,hold_slack_ns,0.030378
+fofb_engine_revb,max_delays_ns,9.708
+fofb_engine_revb,period_ns,9.708
+fofb_engine_revb,power_mw,20.6182
+fofb_engine_revb,setup_slack_ns,1.56328
+fofb_engine_revb,synth_cells,36550
+fofb_engine_revb,timed_endpoints,26539
+fofb_engine_revb,wire_length_um,2.46116e+06
