@@ -693,22 +693,35 @@ Both revisions have the same outline, keep-out, pins, supply straps and port
 budgets, so one chip floorplan serves either. Take every view from the
 folder of the revision that your part uses, and do not mix the two.
 
-Revision B (not yet measured)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Revision B's figures
+~~~~~~~~~~~~~~~~~~~~
 
-Revision B has not been signed off, and none of the figures above is a
-figure of revision B. Once its sign-off has run, the following will differ
-and must be taken from its own runs:
+Revision A's routed design already meets revision B's targets, so the ECO's
+first round found nothing to repair and touched no instance. Revision B's
+netlist, DEF and GDS equal revision A's, and so do its parasitics, supply
+drop, insertion delays, SRAM clock advance and port budgets. Its sign-off run
+differs from revision A's only by the two targets:
 
-- the hold slack of every path, checked with 0.06 ns of uncertainty, and the
-  transition of every net, held to 0.9 ns,
-- the netlist, GDS, SPEF and Liberty views, by the cells that the ECO adds or
-  resizes,
-- the supply drop, by the power of those cells,
-- the port slack and, where a resized register changes a clock pin's load,
-  the insertion delays and SRAM clock advance, which ``make
-  integration-figures`` measures again when it is given revision B's routed
-  DEF, GDS, functional constraints and sign-off folder.
+.. list-table::
+   :header-rows: 1
 
-Its standalone SDC differ from revision A's only in the hold uncertainty and
-the maximum transition.
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Worst hold, fast corner, both modes
+     - +0.050 ns
+     - +0.030 ns
+   * - Worst hold, slow corner
+     - +0.197 ns
+     - +0.177 ns
+   * - Worst transition against its limit, slow corner
+     - 0.321 of 0.595 ns (an SRAM input)
+     - 0.847 of 0.9 ns (``_32299_/A``)
+
+These come from the first sign-off run of revision B, on the build of
+``d173256``. Revision B's Liberty views hold the same arcs as revision A's,
+with their tables taken up to its 0.9 ns transition limit instead of 1.2 ns,
+and carry no clock uncertainty, as neither revision's do. Its standalone SDC
+differ from revision A's only in the hold uncertainty and the maximum
+transition. Use revision B's views and 0.06 ns of hold uncertainty at the
+block's ports with a revision B part, even though the layout is the same.

@@ -46,6 +46,9 @@ A's, with no instance touched::
      - 0.8472 ns
      - 0
 
+The layout picture in ``doc/layout.png`` is revision B's as well as revision
+A's. It marks no instance, because the round touched none.
+
 The 60 ps hold uncertainty takes 20 ps from every hold path, and revision
 A's worst, 50.4 ps into the state SRAM's write data, keeps 30.4 ps. The
 worst transition, 0.847 ns at the slow corner on the input of ``_32299_``,
@@ -88,7 +91,9 @@ over 0.8 ns. One round closed both lists::
 
 Detailed routing of the changed nets ended with no violation after two
 iterations, no other cell moved, and the next round found nothing under the
-trial's margins. The resized flip-flop changed its clock pin's shape, so the
+trial's margins. The own check ``check-revb-budget``, which counts from the
+two DEFs, gave the same 9 touched instances. The resized flip-flop changed
+its clock pin's shape, so the
 router also rewired its leaf clock net (``clknet_leaf_2__00312_``), with the
 tree's cells and sinks unchanged. The trial's layout is not revision B and was
 not signed off.

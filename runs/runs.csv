@@ -23,3 +23,8 @@ drc_extra_rules_8_lanes,87c2109,sign-off drc,,,,,,,,"kit DRC with extra rules on
 signoff_8_lanes_new_machine,d491a1b,sign-off,1.563,0.000,0.050,0,0,678401,36550,"whole sign-off from a clean checkout on a replaced machine: PASS, own checks pass; same layout and figures as 87c2109, mutant 100 undecided (control 18 of 20)"
 drc_extra_rules_8_lanes_complete,d491a1b,sign-off drc,,,,,0,,,"kit DRC with extra rules on the 8-lane GDS, run to the end: 0 markers in 862 rules, 8,741 s on four cores; latch-up rules LU.c and LU.c1 took 8,001 s on one"
 survivor_proofs,af381eb,RTL proof,,,,,,,,"mutants 23, 95 and 100 proved to change no output (k-induction, PDR) from a zero start and a core reset, 6 proofs in 80 s; each proof rejects a bad mutant"
+signoff_revision_a_d173256,d173256,sign-off,1.563,0.000,0.050,0,0,678401,36550,"whole sign-off of revision A after the limits took the die area goal: PASS (30 passed), own checks pass; same layout as 87c2109"
+revb_eco_round_1,a21c16c,ECO round,1.563,0.000,0.030,0,0,678401,36550,"revision B's first ECO round on revision A's database: nothing under 1 ps of hold or over 0.899 ns of transition, 0 instances touched"
+revb_eco_trial,a21c16c,ECO round,1.657,0.000,0.060,0,0,,36557,"trial at 60 ps hold and 0.8 ns transition margins, not revision B: one round, 7 cells added and 2 resized, routed with no violation"
+signoff_revision_b_first,fb533df,sign-off,1.563,0.000,0.030,0,0,678401,36550,"first whole sign-off of revision B (layout of d173256): PASS (30 passed); frozen passed only because the DEFs were being rewritten, and stands as a tool row"
+release_1_0,36000ce,sign-off,1.563,0.000,0.050,0,0,678401,36550,"make signoff --release from a clean checkout, 3,235 s: revision A PASS (30 passed); revision B FAIL on frozen alone (tool row), hold +0.030 ns, 0 instances touched; own checks and hand-off read-back pass for both"
