@@ -20,25 +20,11 @@ REVB_MAX_ROUNDS ?= 4
 # Instance budget: 3% of revision A's 36,558 instances less fill
 REVB_BUDGET := 1096
 
-REVB_SCRIPTS := eco/eco.mk eco/revb_rounds.sh eco/revb_extract.tcl eco/revb_timing.tcl eco/revb_misses.tcl eco/revb_round.tcl
-REVB_VIEWS := $(REVB_DIR)/views
-SRAM_256X64 := RM_IHPSG13_1P_256x64_c2_bm_bist
+REVB_SCRIPTS := eco/eco.mk flow/signoff_views.tcl eco/revb_rounds.sh eco/revb_extract.tcl eco/revb_timing.tcl eco/revb_misses.tcl eco/revb_round.tcl
 
-.PHONY: revb revb-views
+.PHONY: revb
 
 revb: $(REVB_GDS)
-
-# Mend the 256x64 SRAM views as sign-off does
-# The platform's copies give the read data's capacitance limit in farads,
-# where the unit is pF; the kit's own files say 0.064.
-revb-views:
-	@mkdir -p $(REVB_VIEWS)
-	@for corner in slow_1p08V_125C fast_1p32V_m55C; do \
-	    sed 's/\(max_capacitance *: *\)"6\.4e-14"/\10.064/' $(PLATFORM_DIR)/lib/$(SRAM_256X64)_$$corner.lib \
-	        > $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib.new; \
-	    grep -q '"6\.4e-14"' $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib.new && { echo "FAIL: $$corner SRAM view not mended"; exit 1; }; \
-	    mv -f $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib.new $(REVB_VIEWS)/$(SRAM_256X64)_$$corner.lib; \
-	done
 
 # Keep the margins in a file, so that a change of one redoes the rounds
 $(REVB_DIR)/settings.txt: FORCE
@@ -56,8 +42,7 @@ $(STAMPS)/revb.sha256: $(FINAL_DB) $(FINAL_DEF) $(FINAL_NETLIST) $(REVB_DIR)/set
 # revision A's database as round 0, and the rounds stop at the first database
 # that misses nothing.
 $(REVB_DB) $(REVB_DEF) $(REVB_NETLIST) &: $(STAMPS)/revb.sha256
-	@$(MAKE) --no-print-directory revb-views
-	REVB_DIR=$(REVB_DIR) REVB_VIEWS=$(REVB_VIEWS) START_DB=$(FINAL_DB) START_DEF=$(FINAL_DEF) START_NETLIST=$(FINAL_NETLIST) \
+	REVB_DIR=$(REVB_DIR) START_DB=$(FINAL_DB) START_DEF=$(FINAL_DEF) START_NETLIST=$(FINAL_NETLIST) \
 	    FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) HOLD_MARGIN=$(REVB_HOLD_MARGIN) \
 	    SLEW_LIMIT=$(REVB_SLEW_LIMIT) SLEW_MARGIN=$(REVB_SLEW_MARGIN) MAX_ROUNDS=$(REVB_MAX_ROUNDS) \
 	    BUDGET=$(REVB_BUDGET) PNR_RUN="$(PNR_RUN)" bash eco/revb_rounds.sh

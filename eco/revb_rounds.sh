@@ -2,7 +2,7 @@
 # Revision B rounds
 set -euo pipefail
 
-for name in REVB_DIR REVB_VIEWS START_DB START_DEF START_NETLIST FUNC_SDC SHIFT_SDC HOLD_MARGIN SLEW_LIMIT \
+for name in REVB_DIR START_DB START_DEF START_NETLIST FUNC_SDC SHIFT_SDC HOLD_MARGIN SLEW_LIMIT \
             SLEW_MARGIN MAX_ROUNDS BUDGET PNR_RUN; do
     [ -n "${!name:-}" ] || { echo "FAIL: $name is not set"; exit 1; }
 done
@@ -20,7 +20,7 @@ time_database() {
         case $mode in func) sdc=$FUNC_SDC ;; shift) sdc=$SHIFT_SDC ;; esac
         mkdir -p "$folder/timing_$session"
         TIMING_DEF=$folder/round.def TIMING_SPEF=$folder/$corner.spef TIMING_SDC=$sdc TIMING_CORNER=$corner \
-            TIMING_OUT=$folder/timing_$session TIMING_VIEWS=$REVB_VIEWS HOLD_MARGIN=$HOLD_MARGIN \
+            TIMING_OUT=$folder/timing_$session HOLD_MARGIN=$HOLD_MARGIN \
             SLEW_TARGET=$slew_target SLEW_LIMIT=$SLEW_LIMIT \
             openroad -no_init -no_splash -exit -threads 2 eco/revb_timing.tcl > "$folder/timing_$session/timing.log" 2>&1 &
     done

@@ -1,6 +1,6 @@
 # Revision B timing at one corner
 
-foreach name {TIMING_DEF TIMING_SPEF TIMING_SDC TIMING_CORNER TIMING_OUT TIMING_VIEWS HOLD_MARGIN SLEW_TARGET SLEW_LIMIT PDK_ROOT FLOW_HOME} {
+foreach name {TIMING_DEF TIMING_SPEF TIMING_SDC TIMING_CORNER TIMING_OUT HOLD_MARGIN SLEW_TARGET SLEW_LIMIT PDK_ROOT FLOW_HOME} {
   if {![info exists env($name)] || $env($name) eq ""} {
     puts "FAIL timing: environment variable $name is not set"
     exit 1
@@ -13,35 +13,20 @@ set slew_target $env(SLEW_TARGET)
 set limit $env(SLEW_LIMIT)
 
 # Pick the corner's views
-# These are the files that sign-off reads: the platform's copies of the cell
-# Liberty (revision 0.1.3), whose clock buffer inputs have a single
-# capacitance, the kit's SRAM views, and the 256x64 SRAM view with its read
-# data limit given in pF.
+source [file join [file dirname [info script]] .. flow signoff_views.tcl]
 switch $corner {
   slow {
-    set cell_corner slow_1p08V_125C
-    set sram_corner slow_1p08V_125C
+    set libs [signoff_libraries slow_1p08V_125C]
   }
   fast {
-    set cell_corner fast_1p32V_m40C
-    set sram_corner fast_1p32V_m55C
+    set libs [signoff_libraries fast_1p32V_m40C]
   }
   default {
     puts "FAIL timing: TIMING_CORNER must be slow or fast, not $corner"
     exit 1
   }
 }
-set platform_dir $env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_dir $env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set libs [list $platform_dir/lib/sg13g2_stdcell_${cell_corner}.lib \
-  $sram_dir/lib/RM_IHPSG13_1P_1024x32_c2_bm_bist_${sram_corner}.lib \
-  $env(TIMING_VIEWS)/RM_IHPSG13_1P_256x64_c2_bm_bist_${sram_corner}.lib \
-  $sram_dir/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_${sram_corner}.lib]
-set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef]
-foreach master {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-  lappend lefs $sram_dir/lef/$master.lef
-}
-foreach file [concat $libs $lefs $env(TIMING_DEF) $env(TIMING_SPEF) $env(TIMING_SDC)] {
+foreach file [concat $libs $env(TIMING_DEF) $env(TIMING_SPEF) $env(TIMING_SDC)] {
   if {![file readable $file]} {
     puts "FAIL timing: cannot read $file"
     exit 1
@@ -55,9 +40,7 @@ suppress_message STA 1212
 foreach lib $libs {
   read_liberty $lib
 }
-foreach lef $lefs {
-  read_lef $lef
-}
+read_signoff_lefs
 read_def $env(TIMING_DEF)
 read_spef $env(TIMING_SPEF)
 set ::clock_tree_built 1

@@ -69,14 +69,14 @@ handoff-views-$(1): $$(HANDOFF_VIEWS_$(1))
 
 # Abstract and netlist, by the router
 $(HANDOFF_WORK)/revision_$(1)/stamps/abstract.sha256: FORCE
-	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.odb flow/handoff.tcl tools/tools.mk)
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.odb flow/handoff.tcl flow/signoff_views.tcl tools/tools.mk)
 
 $(HANDOFF_DIR)/revision_$(1)/$(TOP).lef $(HANDOFF_DIR)/revision_$(1)/$(TOP).v &: $(HANDOFF_WORK)/revision_$(1)/stamps/abstract.sha256
 	$$(call handoff_session,$(1),abstract,$$(PNR_RUN))
 
 # Parasitics, by OpenROAD as sign-off extracts them
 $(HANDOFF_WORK)/revision_$(1)/stamps/spef.sha256: FORCE
-	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.def $$(HANDOFF_LEFS) $$(HANDOFF_RULES) flow/handoff.tcl)
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.def $$(HANDOFF_LEFS) $$(HANDOFF_RULES) flow/handoff.tcl flow/signoff_views.tcl)
 
 $$(HANDOFF_SPEF_$(1)) &: $(HANDOFF_WORK)/revision_$(1)/stamps/spef.sha256
 	$$(call handoff_session,$(1),spef,$$(HANDOFF_OPENROAD))
@@ -85,7 +85,7 @@ $$(HANDOFF_SPEF_$(1)) &: $(HANDOFF_WORK)/revision_$(1)/stamps/spef.sha256
 $(foreach mode,$(HANDOFF_MODES),
 $(HANDOFF_WORK)/revision_$(1)/stamps/sdc_$(mode).sha256: $$(HANDOFF_SPEF_$(1)) FORCE
 	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.def $$(HANDOFF_SDC_$(1)_$(mode)) /opt/signoff/sdc.tcl $$(HANDOFF_SPEF_$(1)) \
-	    $$(HANDOFF_LEFS) $$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_libraries,$$(corner))) flow/handoff.tcl)
+	    $$(HANDOFF_LEFS) $$(foreach corner,$$(HANDOFF_CORNERS),$$(call handoff_libraries,$$(corner))) flow/handoff.tcl flow/signoff_views.tcl)
 
 $(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(mode).sdc: $(HANDOFF_WORK)/revision_$(1)/stamps/sdc_$(mode).sha256
 	$$(call handoff_session,$(1),sdc_$(mode),$$(HANDOFF_OPENROAD),HANDOFF_SDC=$$(HANDOFF_SDC_$(1)_$(mode)))
@@ -103,7 +103,7 @@ $(HANDOFF_WORK)/revision_$(1)/model_func.sdc: $(HANDOFF_DIR)/revision_$(1)/$(TOP
 $(foreach corner,$(HANDOFF_CORNERS),
 $(HANDOFF_WORK)/revision_$(1)/stamps/model_$(corner).sha256: $(HANDOFF_WORK)/revision_$(1)/model_func.sdc $$(HANDOFF_SPEF_$(1)) FORCE
 	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_WORK)/revision_$(1)/model_func.sdc \
-	    $$(filter %_$(corner).spef,$$(HANDOFF_SPEF_$(1))) $$(call handoff_libraries,$(corner)) flow/handoff.tcl tools/tools.mk)
+	    $$(filter %_$(corner).spef,$$(HANDOFF_SPEF_$(1))) $$(call handoff_libraries,$(corner)) flow/handoff.tcl flow/signoff_views.tcl tools/tools.mk)
 
 $(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(corner).lib: $(HANDOFF_WORK)/revision_$(1)/stamps/model_$(corner).sha256
 	$$(call handoff_session,$(1),model_$(corner),$$(PNR_RUN),HANDOFF_SDC=$(HANDOFF_WORK)/revision_$(1)/model_func.sdc)
@@ -121,7 +121,7 @@ $(HANDOFF_DIR)/revision_$(1)/$(TOP).gds: $(HANDOFF_WORK)/revision_$(1)/stamps/gd
 $(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256: $$(HANDOFF_VIEWS_$(1)) FORCE
 	$$(call content_stamp,$$(HANDOFF_VIEWS_$(1)) $$(HANDOFF_SPEF_$(1)) $$(wildcard $$(HANDOFF_REPORT_$(1))) \
 	    $$(HANDOFF_LAYOUT_$(1))/final.def $$(HANDOFF_LAYOUT_$(1))/final.gds \
-	    $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_SDC_$(1)_$(mode))) scripts/check_handoff.tcl)
+	    $$(foreach mode,$$(HANDOFF_MODES),$$(HANDOFF_SDC_$(1)_$(mode))) scripts/check_handoff.tcl flow/signoff_views.tcl)
 
 $(HANDOFF_WORK)/revision_$(1)/check/views.pass: $(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256
 	$$(call handoff_check,$(1),views,CHECK_STEP=views)

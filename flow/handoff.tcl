@@ -6,27 +6,10 @@ set layout_dir $::env(HANDOFF_LAYOUT)
 set out_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2
-set sram_dir $kit/libs.ref/sg13g2_sram
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_masters {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+source [file join [file dirname [info script]] signoff_views.tcl]
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 
 set_thread_count 4
-
-# Liberty of one corner, as sign-off reads it
-# The standard cells come from the platform's copies. The SRAMs have no view
-# at -40 C, so their -55 C view stands in at the fast corner. The kit's 256x64
-# view already carries the mended read-data max_capacitance.
-proc corner_libraries {corner} {
-  global platform_dir sram_dir sram_masters
-  set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
-  set files [list $platform_dir/lib/sg13g2_stdcell_$corner.lib]
-  foreach master $sram_masters {
-    lappend files $sram_dir/lib/${master}_$sram_corner.lib
-  }
-  return $files
-}
 
 # Parasitics of one corner
 proc corner_spef {corner} {
@@ -43,12 +26,8 @@ proc report_written {path} {
 
 # Load the routed DEF into OpenROAD
 proc load_def {} {
-  global platform_dir sram_dir sram_masters layout_dir
-  read_lef $platform_dir/lef/sg13g2_tech.lef
-  read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  foreach master $sram_masters {
-    read_lef $sram_dir/lef/$master.lef
-  }
+  global layout_dir
+  read_signoff_lefs
   read_def $layout_dir/final.def
 }
 
@@ -105,43 +84,12 @@ if {$view eq "abstract"} {
   exit
 }
 
-# Parasitics of every corner
-# Sign-off extracts once with the kit's rules in OpenROAD and scales the
-# capacitance unit for its slow (1.12) and fast (0.88) corners. The same is
-# done here, on the routed DEF, with the cut resistances that sign-off sets.
+# Parasitics of every corner, as sign-off derives them
 if {$view eq "spef"} {
   load_def
-
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} {Cont 22.0 Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2} {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  set nominal [corner_spef typ_1p20V_25C]
-  write_spef $nominal
-  report_written $nominal
-
-  # Scale the capacitance unit
-  set handle [open $nominal]
-  set text [read $handle]
-  close $handle
-  set header_end [string first "\n*NAME_MAP" $text]
-  if {$header_end < 0} {
-    set header_end [string first "\n*D_NET" $text]
-  }
-  set header [string range $text 0 $header_end]
-  if {[regexp -all -line {^\*C_UNIT 1 PF$} $header] != 1} {
-    error "handoff: $nominal has no header line '*C_UNIT 1 PF'"
-  }
-  foreach {corner scale} {slow_1p08V_125C 1.12 fast_1p32V_m40C 0.88} {
-    regsub -line {^\*C_UNIT 1 PF$} $header "*C_UNIT $scale PF" scaled
-    set path [corner_spef $corner]
-    set handle [open $path w]
-    puts -nonewline $handle $scaled
-    puts -nonewline $handle [string range $text $header_end+1 end]
-    close $handle
-    report_written $path
+  write_signoff_spef [corner_spef typ_1p20V_25C] [corner_spef slow_1p08V_125C] [corner_spef fast_1p32V_m40C]
+  foreach corner $corners {
+    report_written [corner_spef $corner]
   }
   exit
 }
@@ -155,7 +103,7 @@ if {$view eq "spef"} {
 if {[regexp {^sdc_(.+)$} $view -> mode]} {
   define_corners {*}$corners
   foreach corner $corners {
-    foreach file [corner_libraries $corner] {
+    foreach file [signoff_libraries $corner] {
       read_liberty -corner $corner $file
     }
   }
@@ -177,7 +125,7 @@ if {[regexp {^model_(.+)$} $view -> corner]} {
   if {$corner ni $corners} {
     error "handoff: no corner named $corner"
   }
-  foreach file [corner_libraries $corner] {
+  foreach file [signoff_libraries $corner] {
     read_liberty $file
   }
   read_db $layout_dir/final.odb

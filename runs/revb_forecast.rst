@@ -126,10 +126,10 @@ hold, 0.0386 ns, is therefore 11.8 ps from sign-off's, outside the 10 ps
 that the ECO must keep.
 
 Revision B's ECO therefore times each round in OpenSTA, one mode and corner
-a session, with the platform's copies of the cell Liberty, the kit's views
-of the 1024x32 and 512x32 SRAMs, the platform's 256x64 view with its read
-data limit mended (``max_capacitance : "6.4e-14"`` read as 0.064 pF, as
-sign-off mends it), and parasitics that it extracts itself as sign-off does
+a session, with the platform's copies of the cell Liberty, the kit's SRAM
+views (sign-off reads the platform's 256x64 view with its read data limit
+mended from ``"6.4e-14"`` to 0.064 pF, which makes it equal to the kit's),
+and parasitics that it extracts itself as sign-off does
 (the kit's OpenRCX rules, sign-off's resistance for each cut layer, and the
 slow and fast corners at 1.12 and 0.88 times the capacitance). The router
 only makes the edits. On the same database this gives:
@@ -162,3 +162,8 @@ only makes the edits. On the same database this gives:
 Every figure agrees to the 0.1 ps to which the two reports were compared,
 so the ECO keeps only 1 ps in hand (the specification's section on
 revision B).
+
+The ECO's extraction and view lists, and those of the hand-off views, now
+come from one file, ``flow/signoff_views.tcl``. After that change ``make
+revb`` gave the same round and ``make handoff`` the same views apart from
+the date lines, and both read-back checks passed.

@@ -6,10 +6,7 @@ set revision $::env(HANDOFF_REVISION)
 set handoff_dir $::env(HANDOFF_DIR)
 set work_dir $::env(HANDOFF_WORK)
 
-set kit $::env(PDK_ROOT)/ihp-sg13g2
-set sram_dir $kit/libs.ref/sg13g2_sram
-set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-set sram_masters {RM_IHPSG13_1P_1024x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}
+source [file join [file dirname [info script]] .. flow signoff_views.tcl]
 set corners {slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C}
 set modes {func shift}
 
@@ -70,31 +67,12 @@ proc need_file {key path} {
   }
 }
 
-proc corner_libraries {corner} {
-  global platform_dir sram_dir sram_masters
-  set sram_corner [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
-  set files [list $platform_dir/lib/sg13g2_stdcell_$corner.lib]
-  foreach master $sram_masters {
-    lappend files $sram_dir/lib/${master}_$sram_corner.lib
-  }
-  return $files
-}
-
 proc corner_spef {corner} {
   global handoff_dir work_dir design
   if {$corner eq "typ_1p20V_25C"} {
     return $work_dir/${design}_$corner.spef
   }
   return $handoff_dir/${design}_$corner.spef
-}
-
-proc read_cell_lefs {} {
-  global platform_dir sram_dir sram_masters
-  read_lef $platform_dir/lef/sg13g2_tech.lef
-  read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  foreach master $sram_masters {
-    read_lef $sram_dir/lef/$master.lef
-  }
 }
 
 # Split an SDC into its commands
@@ -137,10 +115,10 @@ proc signoff_settings {} {
 # Load the hand-off netlist and parasitics of one corner
 proc load_handoff {corner} {
   global handoff_dir design
-  foreach file [corner_libraries $corner] {
+  foreach file [signoff_libraries $corner] {
     read_liberty $file
   }
-  read_cell_lefs
+  read_signoff_lefs
   need_file netlist $handoff_dir/$design.v
   read_verilog $handoff_dir/$design.v
   link_design $design
@@ -281,7 +259,7 @@ switch -glob $step {
     }
 
     # Load the routed design and the abstract side by side
-    read_cell_lefs
+    read_signoff_lefs
     read_def $::env(HANDOFF_LAYOUT)/final.def
     read_lef $handoff_dir/$design.lef
     set block [ord::get_db_block]
@@ -593,7 +571,7 @@ switch -glob $step {
     close $handle
 
     read_liberty $model
-    read_lef $platform_dir/lef/sg13g2_tech.lef
+    read_lef $::signoff_platform/lef/sg13g2_tech.lef
     read_lef $handoff_dir/$design.lef
     read_verilog $wrapper
     link_design ${design}_top
