@@ -2,21 +2,6 @@
 
 source [file join [file dirname [info script]] check_revb_def.tcl]
 
-set failures 0
-proc fail {key message} {
-  global failures
-  incr failures
-  puts "FAIL $key $message"
-}
-
-proc judge {condition key message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "ok   $key $message"
-  } else {
-    fail $key $message
-  }
-}
-
 proc count_touched {start_file final_file} {
   set start [read_def_components $start_file]
   set final [read_def_components $final_file]

@@ -1,4 +1,4 @@
-# Routed DEF reader for the revision B checks
+# Revision B check helpers
 
 # Read the components of a DEF and the cells that carry its clocks
 # Returns a dict with the design name, the component count and, for each
@@ -109,4 +109,20 @@ proc some_names {names {most 4}} {
     lappend shown "and [expr {[llength $names] - $most}] more"
   }
   return [join $shown ", "]
+}
+
+# Report each finding
+set failures 0
+proc fail {key message} {
+  global failures
+  incr failures
+  puts "FAIL $key $message"
+}
+
+proc judge {condition key message} {
+  if {[uplevel 1 [list expr $condition]]} {
+    puts "ok   $key $message"
+  } else {
+    fail $key $message
+  }
 }

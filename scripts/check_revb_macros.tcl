@@ -2,13 +2,6 @@
 
 source [file join [file dirname [info script]] check_revb_def.tcl]
 
-set failures 0
-proc fail {key message} {
-  global failures
-  incr failures
-  puts "FAIL $key $message"
-}
-
 proc macros_of {design} {
   set found [dict create]
   dict for {name fields} [dict get $design insts] {

@@ -1,19 +1,6 @@
 # Revision B constraints against revision A's
 
-set failures 0
-proc fail {key message} {
-  global failures
-  incr failures
-  puts "FAIL $key $message"
-}
-
-proc judge {condition key message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "ok   $key $message"
-  } else {
-    fail $key $message
-  }
-}
+source [file join [file dirname [info script]] check_revb_def.tcl]
 
 proc same_value {value target} {
   return [expr {[string is double -strict $value] && abs($value - $target) < 1e-6}]
