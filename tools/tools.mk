@@ -15,6 +15,9 @@ SYNTH_RUN = $(SYNTH) tools/synth.tcl
 PNR_THREADS := 4
 PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# Router settings read by the sessions that write timing models
+PNR_MODEL_SETTINGS := tools/timing_model.tcl
+
 # Four-state simulation
 SIM_RUN = $(SIM) sim
 
