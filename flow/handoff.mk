@@ -6,8 +6,13 @@ HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 HANDOFF_MODES := func shift
+HANDOFF_MODEL_SETTINGS := $(PNR_MODEL_SETTINGS)
 HANDOFF_OPENROAD = openroad -no_init -no_splash -exit -threads 4
 HANDOFF_TIMEOUT := 1200
+
+# Timing model file of a mode and corner: $(1) mode, $(2) corner
+# The functional models keep the names of release 1.0.
+handoff_model = $(TOP)_$(if $(filter func,$(1)),,$(1)_)$(2).lib
 
 # Inputs of each revision
 # Revision B's folder and constraints come from eco/eco.mk, which is read
@@ -63,7 +68,7 @@ HANDOFF_SPEF_$(1) := $(HANDOFF_DIR)/revision_$(1)/$(TOP)_slow_1p08V_125C.spef $(
 HANDOFF_VIEWS_$(1) := $(addprefix $(HANDOFF_DIR)/revision_$(1)/$(TOP),.gds .lef .v) \
     $(HANDOFF_DIR)/revision_$(1)/$(TOP)_slow_1p08V_125C.spef $(HANDOFF_DIR)/revision_$(1)/$(TOP)_fast_1p32V_m40C.spef \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(mode).sdc) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(corner).lib)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/revision_$(1)/$(call handoff_model,$(mode),$(corner))))
 
 handoff-views-$(1): $$(HANDOFF_VIEWS_$(1))
 
@@ -91,23 +96,28 @@ $(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(mode).sdc: $(HANDOFF_WORK)/revision_$(1)/s
 	$$(call handoff_session,$(1),sdc_$(mode),$$(HANDOFF_OPENROAD),HANDOFF_SDC=$$(HANDOFF_SDC_$(1)_$(mode)))
 )
 
-# Functional constraints for the timing models
+# Constraints for the timing models
 # write_timing_model counts a port's driving cell into every arc, so the
-# models are written from a copy of the constraints without set_driving_cell.
-$(HANDOFF_WORK)/revision_$(1)/model_func.sdc: $(HANDOFF_DIR)/revision_$(1)/$(TOP)_func.sdc
+# models are written from a copy of each mode's constraints without
+# set_driving_cell.
+$(foreach mode,$(HANDOFF_MODES),
+$(HANDOFF_WORK)/revision_$(1)/model_$(mode).sdc: $(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(mode).sdc
 	sed '/^[[:space:]]*set_driving_cell/d' $$< > $$@.new
 	@if grep -n set_driving_cell $$@.new; then echo "FAIL: $$@ still sets a driving cell"; rm -f $$@.new; exit 1; fi
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; touch $$@; else mv -f $$@.new $$@; fi
-
-# Timing models, by the router, one corner a session
-$(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_WORK)/revision_$(1)/stamps/model_$(corner).sha256: $(HANDOFF_WORK)/revision_$(1)/model_func.sdc $$(HANDOFF_SPEF_$(1)) FORCE
-	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_WORK)/revision_$(1)/model_func.sdc \
-	    $$(filter %_$(corner).spef,$$(HANDOFF_SPEF_$(1))) $$(call handoff_libraries,$(corner)) flow/handoff.tcl flow/signoff_views.tcl tools/tools.mk)
-
-$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(corner).lib: $(HANDOFF_WORK)/revision_$(1)/stamps/model_$(corner).sha256
-	$$(call handoff_session,$(1),model_$(corner),$$(PNR_RUN),HANDOFF_SDC=$(HANDOFF_WORK)/revision_$(1)/model_func.sdc)
 )
+
+# Timing models, by the router, one mode and corner a session
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_WORK)/revision_$(1)/stamps/model_$(mode)_$(corner).sha256: $(HANDOFF_WORK)/revision_$(1)/model_$(mode).sdc $$(HANDOFF_SPEF_$(1)) FORCE
+	$$(call content_stamp,$$(HANDOFF_LAYOUT_$(1))/final.odb $(HANDOFF_WORK)/revision_$(1)/model_$(mode).sdc \
+	    $$(filter %_$(corner).spef,$$(HANDOFF_SPEF_$(1))) $$(call handoff_libraries,$(corner)) $(HANDOFF_MODEL_SETTINGS) \
+	    flow/handoff.tcl flow/signoff_views.tcl tools/tools.mk)
+
+$(HANDOFF_DIR)/revision_$(1)/$(call handoff_model,$(mode),$(corner)): $(HANDOFF_WORK)/revision_$(1)/stamps/model_$(mode)_$(corner).sha256
+	$$(call handoff_session,$(1),model_$(mode)_$(corner),$$(PNR_RUN),HANDOFF_SDC=$(HANDOFF_WORK)/revision_$(1)/model_$(mode).sdc \
+	    HANDOFF_MODEL_SETTINGS=$(HANDOFF_MODEL_SETTINGS))
+))
 
 # Copy of the GDS
 $(HANDOFF_WORK)/revision_$(1)/stamps/gds.sha256: FORCE
@@ -132,18 +142,18 @@ $(HANDOFF_WORK)/revision_$(1)/check/timing_$(mode)_$(corner).pass: $(HANDOFF_WOR
 	    HANDOFF_MODE_SDC=$$(HANDOFF_SDC_$(1)_$(mode)))
 ))
 
-$(foreach corner,$(HANDOFF_CORNERS),
-$(HANDOFF_WORK)/revision_$(1)/check/flat_$(corner).pass: $(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256
-	$$(call handoff_check,$(1),flat_$(corner),CHECK_STEP=flat CHECK_CORNER=$(corner))
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),
+$(HANDOFF_WORK)/revision_$(1)/check/flat_$(mode)_$(corner).pass: $(HANDOFF_WORK)/revision_$(1)/stamps/check.sha256
+	$$(call handoff_check,$(1),flat_$(mode)_$(corner),CHECK_STEP=flat CHECK_MODE=$(mode) CHECK_CORNER=$(corner))
 
-$(HANDOFF_WORK)/revision_$(1)/check/model_$(corner).pass: $(HANDOFF_WORK)/revision_$(1)/check/flat_$(corner).pass
-	$$(call handoff_check,$(1),model_$(corner),CHECK_STEP=model CHECK_CORNER=$(corner) \
-	    CHECK_MODEL=$(HANDOFF_DIR)/revision_$(1)/$(TOP)_$(corner).lib)
-)
+$(HANDOFF_WORK)/revision_$(1)/check/model_$(mode)_$(corner).pass: $(HANDOFF_WORK)/revision_$(1)/check/flat_$(mode)_$(corner).pass
+	$$(call handoff_check,$(1),model_$(mode)_$(corner),CHECK_STEP=model CHECK_MODE=$(mode) CHECK_CORNER=$(corner) \
+	    CHECK_MODEL=$(HANDOFF_DIR)/revision_$(1)/$(call handoff_model,$(mode),$(corner)))
+))
 
 HANDOFF_CHECKS_$(1) := $(HANDOFF_WORK)/revision_$(1)/check/views.pass \
     $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/revision_$(1)/check/timing_$(mode)_$(corner).pass)) \
-    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/revision_$(1)/check/model_$(corner).pass)
+    $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/revision_$(1)/check/model_$(mode)_$(corner).pass))
 
 handoff-check-$(1): $$(HANDOFF_CHECKS_$(1))
 	@echo "PASS: hand-off views of revision $(1) in $(HANDOFF_DIR)/revision_$(1)"
@@ -161,25 +171,38 @@ $(HANDOFF_WORK)/revision_a/stamps/gds.sha256: $(FINAL_GDS)
 
 handoff: handoff-a handoff-b
 
-# See the check fail on a model with one arc changed and on an SDC with a
-# shorter clock period
+# See the check fail on a model with one arc changed either way and on an SDC
+# with a shorter clock period
 HANDOFF_BAD := $(HANDOFF_WORK)/tests
 
-test-handoff-check: $(HANDOFF_WORK)/revision_a/check/flat_slow_1p08V_125C.pass $(HANDOFF_VIEWS_a)
+test-handoff-check: $(HANDOFF_WORK)/revision_a/check/flat_func_slow_1p08V_125C.pass $(HANDOFF_VIEWS_a)
 	@mkdir -p $(HANDOFF_BAD)
 	@echo "test: model check on revision A's slow model with the setup of bpm_valid 0.1 ns shorter"
 	tclsh tests/cases/handoff/shift_arc.tcl $(HANDOFF_DIR)/revision_a/$(TOP)_slow_1p08V_125C.lib \
 	    $(HANDOFF_BAD)/$(TOP)_slow_1p08V_125C.lib bpm_valid setup_rising -0.1
 	@if HANDOFF_REVISION=a HANDOFF_DIR=$(HANDOFF_DIR)/revision_a HANDOFF_WORK=$(HANDOFF_WORK)/revision_a \
-	    CHECK_STEP=model CHECK_CORNER=slow_1p08V_125C CHECK_MODEL=$(HANDOFF_BAD)/$(TOP)_slow_1p08V_125C.lib \
+	    CHECK_STEP=model CHECK_MODE=func CHECK_CORNER=slow_1p08V_125C CHECK_MODEL=$(HANDOFF_BAD)/$(TOP)_slow_1p08V_125C.lib \
 	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/model.log 2>&1; then \
 	    cat $(HANDOFF_BAD)/model.log; echo "FAIL: the model check passed a changed arc"; exit 1; fi
 	@grep -E "^FAIL" $(HANDOFF_BAD)/model.log
-	@grep -q "^FAIL handoff_a_model_port_slow_1p08V_125C bpm_valid setup slack: model .*difference [+]0[.]1" $(HANDOFF_BAD)/model.log \
+	@grep -q "^FAIL handoff_a_model_port_func_slow_1p08V_125C bpm_valid setup slack: model .*difference [+]0[.]1" $(HANDOFF_BAD)/model.log \
 	    || { tail -5 $(HANDOFF_BAD)/model.log; echo "FAIL: the model check failed for another reason"; exit 1; }
 	@if grep "^FAIL" $(HANDOFF_BAD)/model.log | grep -v " bpm_valid setup "; then \
 	    echo "FAIL: the model check found more than the changed arc"; exit 1; fi
 	@echo "PASS: the model check rejects a changed arc"
+	@echo "test: model check on revision A's slow shift model with the setup of bpm_valid 0.02 ns longer"
+	tclsh tests/cases/handoff/shift_arc.tcl $(HANDOFF_DIR)/revision_a/$(TOP)_shift_slow_1p08V_125C.lib \
+	    $(HANDOFF_BAD)/$(TOP)_shift_slow_1p08V_125C.lib bpm_valid setup_rising 0.02
+	@if HANDOFF_REVISION=a HANDOFF_DIR=$(HANDOFF_DIR)/revision_a HANDOFF_WORK=$(HANDOFF_WORK)/revision_a \
+	    CHECK_STEP=model CHECK_MODE=shift CHECK_CORNER=slow_1p08V_125C CHECK_MODEL=$(HANDOFF_BAD)/$(TOP)_shift_slow_1p08V_125C.lib \
+	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/model_shift.log 2>&1; then \
+	    cat $(HANDOFF_BAD)/model_shift.log; echo "FAIL: the model check passed a pessimistic arc"; exit 1; fi
+	@grep -E "^FAIL" $(HANDOFF_BAD)/model_shift.log
+	@grep -q "^FAIL handoff_a_model_port_shift_slow_1p08V_125C bpm_valid setup slack: model .*difference -0[.]01" $(HANDOFF_BAD)/model_shift.log \
+	    || { tail -5 $(HANDOFF_BAD)/model_shift.log; echo "FAIL: the model check failed for another reason"; exit 1; }
+	@if grep "^FAIL" $(HANDOFF_BAD)/model_shift.log | grep -v " bpm_valid setup "; then \
+	    echo "FAIL: the model check found more than the changed arc"; exit 1; fi
+	@echo "PASS: the model check rejects a pessimistic arc in the shift model"
 	@echo "test: timing check on revision A's functional SDC with the clk period 0.1 ns shorter"
 	@rm -rf $(HANDOFF_BAD)/views && mkdir -p $(HANDOFF_BAD)/views
 	@for view in $(HANDOFF_VIEWS_a); do ln -s $(abspath $$view) $(HANDOFF_BAD)/views/; done

@@ -118,13 +118,19 @@ if {[regexp {^sdc_(.+)$} $view -> mode]} {
   exit
 }
 
-# Timing model of one corner
+# Timing model of one mode and corner
 # Only this corner is loaded, because with several the model takes the slow
-# clock-to-output at every corner.
-if {[regexp {^model_(.+)$} $view -> corner]} {
+# clock-to-output at every corner. The router's settings for models come from
+# HANDOFF_MODEL_SETTINGS.
+if {[regexp {^model_(func|shift)_(.+)$} $view -> mode corner]} {
   if {$corner ni $corners} {
     error "handoff: no corner named $corner"
   }
+  set settings $::env(HANDOFF_MODEL_SETTINGS)
+  if {![file readable $settings]} {
+    error "handoff: cannot read the model settings $settings"
+  }
+  source $settings
   foreach file [signoff_libraries $corner] {
     read_liberty $file
   }
@@ -134,10 +140,12 @@ if {[regexp {^model_(.+)$} $view -> corner]} {
   set_operating_conditions -analysis_type on_chip_variation
   set sta_recovery_removal_checks_enabled 1
   set sta_gated_clock_checks_enabled 1
-  puts [format "handoff: %s, worst setup %.3f ns, hold %.3f ns" $corner [sta::worst_slack -max] [sta::worst_slack -min]]
+  puts [format "handoff: %s %s, worst setup %.3f ns, hold %.3f ns" $mode $corner [sta::worst_slack -max] [sta::worst_slack -min]]
 
-  write_timing_model -library_name ${design}_$corner $out_dir/${design}_$corner.lib
-  report_written $out_dir/${design}_$corner.lib
+  # Name the functional models as in release 1.0
+  set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
+  write_timing_model -library_name $library $out_dir/$library.lib
+  report_written $out_dir/$library.lib
   exit
 }
 

@@ -6,9 +6,12 @@ Hand-off views of revisions A and B
 against sign-off. Revision A's views come from the routed build in
 ``build/pnr``, the one whose DEF (sha256 ``f3a47268...``) sign-off judged in
 ``build/signoff_full``. Revision B's come from ``build/revb`` and its own
-constraints. Every figure below comes from ``make -j2 handoff-a``, ``make -j2
--k handoff-b`` and ``make test-handoff-check`` on the working tree of this
-change, unless it is said to come from a session by hand.
+constraints. The figures of the first version came from ``make -j2
+handoff-a``, ``make -j2 -k handoff-b`` and ``make test-handoff-check`` on the
+working tree of that change. The shift-mode models and the model settings of
+release 1.0.1 (section "Timing models") were run with ``make -j2 handoff`` on
+the build of ``cd0f4e2`` with those changes, for both revisions. A figure from
+a session by hand says so.
 
 Views
 -----
@@ -42,6 +45,10 @@ files below. Sessions, logs and the check's own files go to
        ``_fast_1p32V_m40C.lib``
      - timing model of the functional mode, one session a corner
      - the router
+   * - ``fofb_engine_shift_slow_1p08V_125C.lib``, ``_shift_typ_1p20V_25C.lib``,
+       ``_shift_fast_1p32V_m40C.lib``
+     - timing model of the scan shift mode, one session a corner
+     - the router
 
 The abstract is written after the floorplan's six obstructions over the
 keep-out (Metal1 to TopMetal1, from the core's north-east corner at
@@ -68,9 +75,10 @@ where sign-off picks one pin at each corner. Sign-off's settings that are
 not SDC (on-chip variation, recovery and removal checks, clock gating
 checks) are set by the reading session, as sign-off sets them.
 
-The timing models are written from a copy of the functional SDC without
+The timing models are written from a copy of each mode's SDC without
 any set_driving_cell, with only that corner's Liberty and parasitics
-loaded. The standard cells are read from the platform's Liberty, as
+loaded, and with the router's setting that times each gate input on its own
+(see "Timing models"). The standard cells are read from the platform's Liberty, as
 sign-off reads them. The kit's 256x64 SRAM view is byte for byte the copy
 that sign-off mends, so it is read directly.
 
@@ -127,20 +135,85 @@ against a tolerance of 5 ps. The eight inputs that nothing reads
 (``hburst``, ``hprot``, ``htrans[0]``) have no wire and no parasitics, and
 every other driver is annotated.
 
-The model check times each corner's model in a top of its own and the flat
-netlist with the same constraints, both without driving cells and without
-reference pins, so that every port counts from the clock edge, and compares
-the setup and hold slack of each port. Of 348 port slacks at each corner,
-the most optimistic model slack was 0.8 ps over flat timing (tolerance
-10 ps). The most pessimistic was ``setpoint_ready`` hold, 29.8 ps under flat
-timing at the slow corner, 18.8 ps at typical and 13.4 ps at fast
-(tolerance 40 ps). In a session by hand, the router's own timer gave that
-path the model's slack
-(-0.9638 ns), since it read 0.1234 ns for the fall of ``_23846_``
-(sg13g2_a22oi_1), where OpenROAD read 0.1494 ns. ``rst_n`` and ``hresetn``
-are bounded by set_max_delay ``-ignore_clock_latency``, which a model cannot
-hold, and their model slacks are 0.15 to 0.33 ns over the flat bound. They
-are printed and not judged.
+The model check times each mode and corner's model in a top of its own and
+the flat netlist with the same constraints, both without driving cells and
+without reference pins, so that every port counts from the clock edge, and
+compares the setup and hold slack of each port. ``rst_n`` and ``hresetn``
+are bounded in the functional mode by set_max_delay ``-ignore_clock_latency``,
+which a model cannot hold, and their model slacks are 0.15 to 0.33 ns over the
+flat bound. They are printed and not judged.
+
+Timing models
+~~~~~~~~~~~~~
+
+In release 1.0 the most pessimistic model slack was ``setpoint_ready`` hold,
+29.8 ps under flat timing at the slow corner, and the check allowed 40 ps on
+that side. ``report_dcalc`` on the path's a22oi gate (``_23846_``, B1 rising
+to Y falling) in a session by hand showed the cause. Both timers read
+155.8 ps from the same table at the same slew and load, but the router, which
+writes the models, then took 27.5 ps off as "inputs that switch together",
+since it takes two inputs of a gate that carry one signal as switching at
+once. OpenSTA, and so sign-off, times each input on its own. The correction applies only to early
+delays, so it could make a model pessimistic and never optimistic, but it is
+not bounded by anything that the check could hold for every arc.
+
+The cause is removed. The sessions that write the models now turn the
+correction off (the router's setting is in the tools folder), and the
+pessimistic allowance is back to 10 ps, the same bound and the same reason
+as the optimistic one. Largest differences of model from flat port slack, in
+ps, revision A (the largest in size, and the largest on the optimistic side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Release 1.0, largest
+     - Release 1.0.1, largest
+     - Release 1.0.1, most optimistic
+   * - func, slow
+     - -29.8 (``setpoint_ready`` hold)
+     - -3.0 (``hsel`` setup)
+     - +0.6 (``scan_in[2]`` hold)
+   * - func, typical
+     - -18.8
+     - -3.2 (``hready`` setup)
+     - +0.8
+   * - func, fast
+     - -13.4
+     - -1.9 (``hsel`` setup)
+     - +0.3
+   * - shift, slow
+     - no model
+     - +3.9 (``bpm_valid`` setup)
+     - +3.9
+   * - shift, typical
+     - no model
+     - -3.2 (``hsel`` setup)
+     - +2.0 (``bpm_valid`` setup)
+   * - shift, fast
+     - no model
+     - -1.9 (``hsel`` setup)
+     - +0.6 (``bpm_valid`` setup)
+
+Revision B's models gave the same most optimistic figures, and at most
+2.5 ps in size where revision A's largest difference is pessimistic. 348 port slacks were compared in each mode
+and corner. The worst setup and hold that the writing sessions printed are
+unchanged by the setting (slow corner, functional mode: 1.563 and 0.197 ns).
+
+Shift-mode models
+~~~~~~~~~~~~~~~~~
+
+The shift models are written from the standalone shift SDC, in which the
+tester's 40 ns clocks run and ``scan_en``, ``test_mode``, ``rst_n`` and
+``hresetn`` are held at 1 by case analysis. They hold 356 arc sets against
+the functional models' 359. The three missing sets are the ``rst_n`` and
+``hresetn`` checks, since both resets are constant in shift. Neither model
+has an arc from ``scan_en`` or ``test_mode``, which both modes hold constant.
+A model cannot carry case analysis, so the chip's shift analysis must hold
+those four ports at 1 itself, and its functional analysis ``scan_en`` and
+``test_mode`` at 0, as the standalone SDC files do. The change of ``scan_en``
+between shift and capture is timed in neither mode, by the block or by the
+models.
 
 Two findings on the models need the integrator's attention. The router's
 clock-to-output arcs are nominal, while its setup and hold arcs include the
@@ -203,15 +276,21 @@ right reasons: the report was not made with revision B's constraints, and
 every hold slack was exactly 20 ps below sign-off's, which is the raised hold
 uncertainty. Setup agreed within 0.8 ps.
 
+Since revision B's sign-off runs have written ``build/signoff_revb``, the
+check has passed for revision B as well.
+
 Check on bad inputs
 -------------------
 
 ``make test-handoff-check`` passes only if the check fails for the expected
-reason on two bad inputs:
+reason on three bad inputs:
 
 - revision A's slow model with the setup of ``bpm_valid`` 0.1 ns shorter
   (``tests/cases/handoff/shift_arc.tcl``), rejected with a model slack
   0.1002 ns over flat timing and no other finding,
+- revision A's slow shift model with the setup of ``bpm_valid`` 0.02 ns
+  longer, rejected with a model slack 0.0161 ns under flat timing (the model
+  had been 0.0039 ns over) and no other finding,
 - the functional SDC with the ``clk`` period 0.1 ns shorter
   (``tests/cases/handoff/shorter_period.sed``), rejected with a setup slack
   of 1.4633 ns against sign-off's 1.5633 ns.
@@ -223,16 +302,17 @@ From empty folders, ``make -j2 handoff-a`` took 1 min 43 s of wall time:
 the abstract under 1 s, extraction 14 s, each SDC 27 s, each model 2 s,
 each timing session of the check 10 to 12 s and each model comparison 1 s.
 A second run after touching the scripts redid nothing (1.8 s). The tests
-took 13 s.
+took 13 s. With the shift models, ``make -j2 handoff`` for both revisions
+took 3 min 40 s with every view redone, with 1 to 2 s for each model
+session and 0 to 1 s for each model comparison.
 
 What is not checked
 -------------------
 
-- Only the functional mode has timing models. The shift mode is timed in
-  the check but has no Liberty view.
+- The shift-mode models hold no arc from the four ports that the mode holds
+  constant, and neither mode's models time the change of ``scan_en``.
 - The models carry no power data, and the check does not compare pin
   capacitances or transition limits with the flat design.
-- Revision B's views were written from an ECO round that changed nothing,
-  and its sign-off comparison waits for ``build/signoff_revb``.
+- Revision B's views were written from an ECO round that changed nothing.
 - The GDS is the layout's own file, checked for equality and its header
   record only.

@@ -21,13 +21,11 @@ set slack_tolerance 0.005
 # Model against flat timing: the model sees each port as one lumped load and
 # reads its tables between their points, where flat timing has the port's
 # wire and exact slews. 10 ps is about half the delay of one buffer at the
-# fast corner, so a wrong or missing stage still shows. A model slack may be
-# up to 40 ps lower than flat timing, because the router's timer, which
-# writes the model, reads some gates' delays up to 30 ps apart from
-# sign-off's timer (setpoint_ready's hold path at the slow corner), and a
-# pessimistic model costs the top margin but hides no violation.
+# fast corner, so a wrong or missing stage still shows. The same bound holds
+# on both sides, since the models are written with each gate input timed on
+# its own, as sign-off's timer times it.
 set model_optimism 0.010
-set model_pessimism 0.040
+set model_pessimism 0.010
 
 set_thread_count 4
 set failures 0
@@ -41,6 +39,16 @@ proc fail {key message} {
 proc pass {key message} {
   global revision
   puts "PASS handoff_${revision}_$key $message"
+}
+
+# Timing model of a mode and corner
+# The functional models keep the names of release 1.0.
+proc model_library {mode corner} {
+  global design
+  if {$mode eq "func"} {
+    return ${design}_$corner
+  }
+  return ${design}_${mode}_$corner
 }
 
 proc finish {} {
@@ -208,8 +216,10 @@ switch -glob $step {
     foreach mode $modes {
       lappend names ${design}_$mode.sdc
     }
-    foreach corner $corners {
-      lappend names ${design}_$corner.lib
+    foreach mode $modes {
+      foreach corner $corners {
+        lappend names [model_library $mode $corner].lib
+      }
     }
     foreach name $names {
       need_file view_$name $handoff_dir/$name
@@ -353,28 +363,31 @@ switch -glob $step {
     }
 
     # Read each timing model
-    foreach corner $corners {
-      set path $handoff_dir/${design}_$corner.lib
-      if {[catch {read_liberty $path} message]} {
-        fail lib_$corner "cannot read [file tail $path]: $message"
-        continue
+    foreach mode $modes {
+      foreach corner $corners {
+        set library [model_library $mode $corner]
+        set path $handoff_dir/$library.lib
+        if {[catch {read_liberty $path} message]} {
+          fail lib_${mode}_$corner "cannot read [file tail $path]: $message"
+          continue
+        }
+        set cell [get_lib_cells -quiet $library/$design]
+        if {$cell eq ""} {
+          fail lib_${mode}_$corner "[file tail $path] holds no cell $design in library $library"
+          continue
+        }
+        set text [read_text $path]
+        regexp -line {nom_voltage : ([0-9.]+);} $text -> voltage
+        regexp -line {nom_temperature : (-?[0-9.]+);} $text -> temperature
+        regexp {_([0-9])p([0-9]+)V_(m?)([0-9]+)C$} $corner -> volts decimals minus degrees
+        if {![info exists voltage] || ![info exists temperature]
+            || abs($voltage - "$volts.$decimals") > 1e-6 || abs($temperature - ($minus eq "m" ? -$degrees : $degrees)) > 1e-6} {
+          fail lib_${mode}_$corner "[file tail $path] is not at $corner"
+        } else {
+          pass lib_${mode}_$corner "[llength [$cell timing_arc_sets]] arc sets at $voltage V, $temperature C"
+        }
+        unset -nocomplain voltage temperature
       }
-      set cell [get_lib_cells -quiet ${design}_$corner/$design]
-      if {$cell eq ""} {
-        fail lib_$corner "[file tail $path] holds no cell $design in library ${design}_$corner"
-        continue
-      }
-      set text [read_text $path]
-      regexp -line {nom_voltage : ([0-9.]+);} $text -> voltage
-      regexp -line {nom_temperature : (-?[0-9.]+);} $text -> temperature
-      regexp {_([0-9])p([0-9]+)V_(m?)([0-9]+)C$} $corner -> volts decimals minus degrees
-      if {![info exists voltage] || ![info exists temperature]
-          || abs($voltage - "$volts.$decimals") > 1e-6 || abs($temperature - ($minus eq "m" ? -$degrees : $degrees)) > 1e-6} {
-        fail lib_$corner "[file tail $path] is not at $corner"
-      } else {
-        pass lib_$corner "[llength [$cell timing_arc_sets]] arc sets at $voltage V, $temperature C"
-      }
-      unset -nocomplain voltage temperature
     }
     finish
   }
@@ -507,9 +520,10 @@ switch -glob $step {
   }
 
   flat {
+    set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
-    set sdc $handoff_dir/${design}_func.sdc
-    need_file sdc_func $sdc
+    set sdc $handoff_dir/${design}_$mode.sdc
+    need_file sdc_$mode $sdc
     load_handoff $corner
 
     # Constrain the ports from the clock edge
@@ -524,7 +538,7 @@ switch -glob $step {
       regsub {\s-reference_pin\s+\[get_pins \{[^\}]*\}\]} $command {} command
       lappend kept $command
     }
-    set canonical $work_dir/check_ports_$corner.sdc
+    set canonical $work_dir/check_ports_${mode}_$corner.sdc
     set handle [open $canonical w]
     puts $handle [join $kept \n]
     close $handle
@@ -533,7 +547,7 @@ switch -glob $step {
     read_parasitics $corner
 
     # Write each port's slack
-    set handle [open $work_dir/check_ports_$corner.tsv w]
+    set handle [open $work_dir/check_ports_${mode}_$corner.tsv w]
     set count 0
     dict for {name values} [port_slacks] {
       lassign $values direction setup hold
@@ -541,22 +555,23 @@ switch -glob $step {
       incr count
     }
     close $handle
-    pass flat_ports_$corner "$count port slacks in check_ports_$corner.tsv"
+    pass flat_ports_${mode}_$corner "$count port slacks in check_ports_${mode}_$corner.tsv"
     finish
   }
 
   model {
+    set mode $::env(CHECK_MODE)
     set corner $::env(CHECK_CORNER)
-    set library ${design}_$corner
     set model $::env(CHECK_MODEL)
-    need_file model_$corner $model
-    need_file flat_$corner $work_dir/check_ports_$corner.tsv
+    set key ${mode}_$corner
+    need_file model_$key $model
+    need_file flat_$key $work_dir/check_ports_$key.tsv
     need_file netlist $handoff_dir/$design.v
 
     # Put the model in a top of its own with the same ports
     set declarations [regexp -all -inline -line {^\s*(input|output)\s+(\[[0-9]+:[0-9]+\]\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*;} \
       [read_text $handoff_dir/$design.v]]
-    set wrapper $work_dir/check_model_$corner.v
+    set wrapper $work_dir/check_model_$key.v
     set handle [open $wrapper w]
     set names {}
     set lines {}
@@ -581,16 +596,16 @@ switch -glob $step {
     # stay, because the model's checks hold them already but its delays to the
     # outputs are nominal, so the top must derate the block as its own cells.
     set kept {}
-    foreach command [sdc_commands $work_dir/check_ports_$corner.sdc] {
+    foreach command [sdc_commands $work_dir/check_ports_$key.sdc] {
       if {[regexp {get_(cells|pins|nets)} $command]} {
         continue
       }
       lappend kept $command
     }
-    set handle [open $work_dir/check_model_$corner.sdc w]
+    set handle [open $work_dir/check_model_$key.sdc w]
     puts $handle [join $kept \n]
     close $handle
-    read_sdc $work_dir/check_model_$corner.sdc
+    read_sdc $work_dir/check_model_$key.sdc
     signoff_settings
     set modelled [port_slacks]
 
@@ -598,7 +613,7 @@ switch -glob $step {
     # A model cannot carry a bound that ignores clock latency, so these ports
     # are reported and not held to the tolerance.
     set excepted {}
-    foreach command [sdc_commands $handoff_dir/${design}_func.sdc] {
+    foreach command [sdc_commands $handoff_dir/${design}_$mode.sdc] {
       if {[regexp {^\s*set_(max_delay|min_delay|false_path|multicycle_path)\s.*?-from\s(.*?)(\s-to\s|\s-through\s|$)} $command -> - from]} {
         foreach {- ports} [regexp -all -inline {get_ports \{([^\}]*)\}} $from] {
           lappend excepted {*}$ports
@@ -613,14 +628,14 @@ switch -glob $step {
     set worst_port ""
     set most_optimistic 0.0
     set optimistic_port ""
-    foreach line [split [string trim [read_text $work_dir/check_ports_$corner.tsv]] \n] {
+    foreach line [split [string trim [read_text $work_dir/check_ports_$key.tsv]] \n] {
       lassign [split $line \t] name direction flat_setup flat_hold
       if {$direction eq "unread"} {
         lappend unread $name
         continue
       }
       if {![dict exists $modelled $name]} {
-        fail model_port_$corner "$name is not a port of the model's top"
+        fail model_port_$key "$name is not a port of the model's top"
         continue
       }
       lassign [dict get $modelled $name] - model_setup model_hold
@@ -629,11 +644,11 @@ switch -glob $step {
           continue
         }
         if {$name in $excepted} {
-          puts [format "check: %s %s %s, under a path exception, model %s, flat %s" $corner $name $side $value $flat]
+          puts [format "check: %s %s %s, under a path exception, model %s, flat %s" $key $name $side $value $flat]
           continue
         }
         if {[constrained $flat] != [constrained $value]} {
-          fail model_port_$corner [format "%s %s: flat %s, model %s" $name $side \
+          fail model_port_$key [format "%s %s: flat %s, model %s" $name $side \
             [expr {[constrained $flat] ? [format %.4f $flat] : "unconstrained"}] \
             [expr {[constrained $value] ? [format %.4f $value] : "unconstrained"}]]
           continue
@@ -649,19 +664,19 @@ switch -glob $step {
           set worst_port "$name $side"
         }
         if {$difference > $model_optimism || $difference < -$model_pessimism} {
-          fail model_port_$corner [format "%s %s slack: model %.4f ns, flat %.4f ns, difference %+.4f ns (tolerance +%.3f/-%.3f)" \
+          fail model_port_$key [format "%s %s slack: model %.4f ns, flat %.4f ns, difference %+.4f ns (tolerance +%.3f/-%.3f)" \
             $name $side $value $flat $difference $model_optimism $model_pessimism]
         }
       }
     }
     if {$compared == 0} {
-      fail model_port_$corner "no port slack compared"
+      fail model_port_$key "no port slack compared"
     } else {
-      puts "check: $corner, [llength $unread] inputs that nothing reads left out: [join $unread { }]"
+      puts "check: $key, [llength $unread] inputs that nothing reads left out: [join $unread { }]"
       puts [format "check: %s, %d port slacks compared, largest difference %+.4f ns (%s), most optimistic %+.4f ns (%s)" \
-        $corner $compared $worst $worst_port $most_optimistic $optimistic_port]
+        $key $compared $worst $worst_port $most_optimistic $optimistic_port]
       if {$failures == 0} {
-        pass model_ports_$corner [format "%d port slacks within +%.3f/-%.3f ns of flat timing, largest %+.4f ns (%s)" \
+        pass model_ports_$key [format "%d port slacks within +%.3f/-%.3f ns of flat timing, largest %+.4f ns (%s)" \
           $compared $model_optimism $model_pessimism $worst $worst_port]
       }
     }
