@@ -132,11 +132,11 @@ reset-sim-synth: $(SYNTH_NETLIST)
 reset-sim-final: $(FINAL_NETLIST)
 	$(RESET_SIM) final $(FINAL_NETLIST) $(CHECKS)/reset_sim/final
 
-metrics: $(FINAL_DB)
+metrics: $(FINAL_DB) $(FINAL_DEF)
 	@mkdir -p $(CHECKS)/metrics
-	@echo "metrics: $(FINAL_DB), log in $(CHECKS)/metrics/metrics.log"
-	@METRICS_DB=$(FINAL_DB) METRICS_SDC=$(FUNC_SDC) METRICS_DIR=$(CHECKS)/metrics \
-	    $(PNR_RUN) scripts/layout_metrics.tcl > $(CHECKS)/metrics/metrics.log 2>&1; status=$$?; \
+	@echo "metrics: $(FINAL_DB) and $(FINAL_DEF), log in $(CHECKS)/metrics/metrics.log"
+	@METRICS_DB=$(FINAL_DB) METRICS_DEF=$(FINAL_DEF) METRICS_SDC=$(FUNC_SDC) METRICS_DIR=$(CHECKS)/metrics \
+	    PNR_RUN="$(PNR_RUN)" bash scripts/layout_metrics.sh > $(CHECKS)/metrics/metrics.log 2>&1; status=$$?; \
 	    grep -E "^(ok|info|FAIL|PASS|metrics)" $(CHECKS)/metrics/metrics.log; \
 	    if [ $$status -ne 0 ]; then tail -3 $(CHECKS)/metrics/metrics.log; exit 1; fi
 
@@ -210,13 +210,16 @@ test-reset-sim: $(SYNTH_NETLIST)
 test-metrics: $(FINAL_DB)
 	@mkdir -p $(CHECKS)/tests
 	@echo "test: layout metrics on a routed copy with extra hold cells and late SRAM clocks"
-	GOOD_DB=$(FINAL_DB) BAD_DB=$(CHECKS)/tests/spoiled.odb $(PNR_RUN) tests/cases/layout_metrics/spoil.tcl \
-	    > $(CHECKS)/tests/spoil.log 2>&1 || { tail -5 $(CHECKS)/tests/spoil.log; exit 1; }
-	@if METRICS_DB=$(CHECKS)/tests/spoiled.odb METRICS_SDC=$(FUNC_SDC) METRICS_DIR=$(CHECKS)/tests/metrics \
-	    $(PNR_RUN) scripts/layout_metrics.tcl > $(CHECKS)/tests/metrics.log 2>&1; then \
+	GOOD_DB=$(FINAL_DB) BAD_DB=$(CHECKS)/tests/spoiled.odb BAD_DEF=$(CHECKS)/tests/spoiled.def \
+	    $(PNR_RUN) tests/cases/layout_metrics/spoil.tcl > $(CHECKS)/tests/spoil.log 2>&1 || { tail -5 $(CHECKS)/tests/spoil.log; exit 1; }
+	@if METRICS_DB=$(CHECKS)/tests/spoiled.odb METRICS_DEF=$(CHECKS)/tests/spoiled.def METRICS_SDC=$(FUNC_SDC) \
+	    METRICS_DIR=$(CHECKS)/tests/metrics PNR_RUN="$(PNR_RUN)" bash scripts/layout_metrics.sh > $(CHECKS)/tests/metrics.log 2>&1; then \
 	    echo "FAIL: the layout metrics passed a spoiled layout"; exit 1; fi
-	@grep -E "^FAIL" $(CHECKS)/tests/metrics.log
-	@for key in metrics_hold_buffer_share metrics_sram_clock_advance_slow; do \
+	@grep -E "^(FAIL|metrics: .* took)" $(CHECKS)/tests/metrics.log
+	@if grep -q "^FAIL metrics could not run" $(CHECKS)/tests/metrics.log; then \
+	    echo "FAIL: the layout metrics could not run on the spoiled layout"; exit 1; fi
+	@for key in metrics_hold_buffer_share metrics_sram_clock_advance_slow \
+	    $(foreach sram,coef_memory_0 coef_memory_1 coef_memory_2 coef_memory_3 coef_memory_4 coef_memory_5 orbit_arbiter state_arbiter,metrics_sram_clock_advance_slow_$(sram)); do \
 	    grep -q "^FAIL $$key " $(CHECKS)/tests/metrics.log || { echo "FAIL: the layout metrics missed $$key"; exit 1; }; done
 	@echo "PASS: the layout metrics reject a spoiled layout"
 

@@ -65,11 +65,11 @@ scan-shift-revb: $(REVB_NETLIST) $(SCAN_CHAINS)
 reset-sim-revb: $(REVB_NETLIST)
 	$(RESET_SIM) revb $(REVB_NETLIST) $(CHECKS)/reset_sim/revb
 
-metrics-revb: $(REVB_DB)
+metrics-revb: $(REVB_DB) $(REVB_DEF)
 	@mkdir -p $(CHECKS)/metrics_revb
-	@echo "metrics: $(REVB_DB), log in $(CHECKS)/metrics_revb/metrics.log"
-	@METRICS_DB=$(REVB_DB) METRICS_SDC=$(REVB_FUNC_SDC) METRICS_DIR=$(CHECKS)/metrics_revb \
-	    $(PNR_RUN) scripts/layout_metrics.tcl > $(CHECKS)/metrics_revb/metrics.log 2>&1; status=$$?; \
+	@echo "metrics: $(REVB_DB) and $(REVB_DEF), log in $(CHECKS)/metrics_revb/metrics.log"
+	@METRICS_DB=$(REVB_DB) METRICS_DEF=$(REVB_DEF) METRICS_SDC=$(REVB_FUNC_SDC) METRICS_DIR=$(CHECKS)/metrics_revb \
+	    PNR_RUN="$(PNR_RUN)" bash scripts/layout_metrics.sh > $(CHECKS)/metrics_revb/metrics.log 2>&1; status=$$?; \
 	    sed -e 's/^\(PASS\|FAIL\) metrics/\1 metrics_revb/' $(CHECKS)/metrics_revb/metrics.log \
 	        | grep -E "^(ok|info|FAIL|PASS|metrics)"; \
 	    if [ $$status -ne 0 ]; then tail -3 $(CHECKS)/metrics_revb/metrics.log; exit 1; fi

@@ -35,3 +35,4 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5
 
 write_db $::env(BAD_DB)
+write_def $::env(BAD_DEF)
