@@ -17,7 +17,7 @@ gds = "$revb_dir/final.gds"
 
 # Timing ECO on a copy of revision A's routed design
 [frozen]
-start = "$revision_a_dir/final.def"
+start = "$revision_a_dir/final.odb"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "Revision B only adds hold buffers and resizes or moves cells to meet 60 ps of hold uncertainty and 0.9 ns of transition. Function, ports, pins and their order, the outline and the clock tree stay as signed off in revision A."
 
