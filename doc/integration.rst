@@ -290,8 +290,8 @@ SRAM clock advance
 Each SRAM's clock pin has a buffer of its own, hung from an earlier point of
 the ``clk`` tree, so that it is clocked ahead of the registers around it (the
 registers that launch the worst hold path into each of its inputs or capture
-a path from its clock pin). The target is 0.3 to 0.5 ns ahead on average at
-the slow corner. You need not do anything for it, but a flat analysis at chip
+a path from its clock pin). The target is 0.3 to 0.5 ns ahead at the slow
+corner, for each SRAM. You need not do anything for it, but a flat analysis at chip
 level will see these arrivals.
 
 .. list-table::
@@ -348,9 +348,13 @@ level will see these arrivals.
      - 0.520 to 0.637
      - 0.187
 
-Figures of the integration run. The project's own metrics check in the
-sign-off run, which reads the router's nominal extraction and the kit's cell
-Liberty, gave 0.448 ns at the slow corner and 0.189 ns at the fast one.
+Figures of the integration run. The project's own metrics check now times
+the trees in the same way and gives the same figures for both revisions
+(run record "Clock figures at sign-off's corners"). It judges each SRAM as
+well as the average, and coefficient SRAMs 1 and 5 are 2 and 4 ps over the
+specification's 0.5 ns. Both stay as built, since the clock tree is released
+and frozen, and each is a listed miss of the project. Their extra advance
+costs no timing.
 
 Port budgets
 ------------
@@ -619,12 +623,18 @@ back.
    * - Abstract LEF
      - outline, pins, supply pins, obstructions
      - the routed database
-   * - Liberty, slow, typical and fast
+   * - Liberty, functional, slow, typical and fast
+       (``fofb_engine_<corner>.lib``)
      - timing arcs of the ports at 1.08 V 125 C, 1.2 V 25 C and 1.32 V
        -40 C
      - the functional constraints without their input driver, one corner a
        session, with the SRAMs' -55 C views at the fast corner, since the kit
        has none at -40 C
+   * - Liberty, scan shift, slow, typical and fast
+       (``fofb_engine_shift_<corner>.lib``)
+     - timing arcs of the ports in scan shift, at the same corners
+     - the shift constraints without their input driver, written in the same
+       way
    * - Netlist
      - the routed netlist with stitched scan chains
      - the kit's SRAM cells as instances, whose models you take from the kit
@@ -636,6 +646,38 @@ back.
    * - SDC, functional and shift
      - each mode's constraints, written to be read on their own
      - the block's own constraints of that mode, as given above
+
+The read-back times each model in a top of its own against the flat netlist
+with the same constraints. Every port's setup and hold slack must agree
+within 10 ps either way, and in the hand-off of release 1.0.1 they agreed
+within 3.9 ps over both modes, all three corners and both revisions. The models are written with each gate
+input timed on its own, as sign-off times it. The release 1.0 models took two
+inputs of a gate that carry one signal as switching together, which
+shortened early delays by up to 30 ps (``setpoint_ready`` hold), so take the
+views of release 1.0.1.
+
+A Liberty model cannot carry case analysis, so choose the model by mode and
+hold the mode's constant ports in your own constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Your analysis
+     - Models
+     - Hold at
+     - Ports without arcs in the model
+   * - Functional
+     - ``fofb_engine_<corner>.lib``
+     - ``scan_en`` and ``test_mode`` at 0
+     - ``scan_en``, ``test_mode``
+   * - Scan shift, 40 ns clocks
+     - ``fofb_engine_shift_<corner>.lib``
+     - ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn`` at 1
+     - ``scan_en``, ``test_mode``, ``rst_n``, ``hresetn``
+
+Neither model times a change of ``scan_en`` between shift and capture, and
+neither did the block's sign-off. Change it while the clocks are stopped, or
+time it at chip level in a flat analysis with the block's netlist and SPEF.
 
 All of them rest on the following, which you must cover at chip level:
 
@@ -718,8 +760,9 @@ differs from revision A's only by the two targets:
      - 0.321 of 0.595 ns (an SRAM input)
      - 0.847 of 0.9 ns (``_32299_/A``)
 
-These come from the first sign-off run of revision B, on the build of
-``d173256``. Revision B's Liberty views hold the same arcs as revision A's,
+These come from the quiet sign-off run of revision B on the build of
+``cd0f4e2`` (run record "Revision B sign-off"), whose figures equal those of
+the earlier runs. Revision B's Liberty views hold the same arcs as revision A's,
 with their tables taken up to its 0.9 ns transition limit instead of 1.2 ns,
 and carry no clock uncertainty, as neither revision's do. Its standalone SDC
 differ from revision A's only in the hold uncertainty and the maximum

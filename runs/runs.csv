@@ -26,5 +26,9 @@ survivor_proofs,af381eb,RTL proof,,,,,,,,"mutants 23, 95 and 100 proved to chang
 signoff_revision_a_d173256,d173256,sign-off,1.563,0.000,0.050,0,0,678401,36550,"whole sign-off of revision A after the limits took the die area goal: PASS (30 passed), own checks pass; same layout as 87c2109"
 revb_eco_round_1,a21c16c,ECO round,1.563,0.000,0.030,0,0,678401,36550,"revision B's first ECO round on revision A's database: nothing under 1 ps of hold or over 0.899 ns of transition, 0 instances touched"
 revb_eco_trial,a21c16c,ECO round,1.657,0.000,0.060,0,0,,36557,"trial at 60 ps hold and 0.8 ns transition margins, not revision B: one round, 7 cells added and 2 resized, routed with no violation"
-signoff_revision_b_first,fb533df,sign-off,1.563,0.000,0.030,0,0,678401,36550,"first whole sign-off of revision B (layout of d173256): PASS (30 passed); frozen passed only because the DEFs were being rewritten, and stands as a tool row"
+signoff_revision_b_first,fb533df,sign-off,1.563,0.000,0.030,0,0,678401,36550,"NOT VALID: first whole sign-off of revision B (layout of d173256), PASS (30 passed), but a rebuild rewrote the DEFs during the run and frozen passed only because of that; not cited as a pass"
 release_1_0,36000ce,sign-off,1.563,0.000,0.050,0,0,678401,36550,"make signoff --release from a clean checkout, 3,235 s: revision A PASS (30 passed); revision B FAIL on frozen alone (tool row), hold +0.030 ns, 0 instances touched; own checks and hand-off read-back pass for both"
+signoff_revision_b_second,8776886,sign-off,1.563,0.000,0.030,0,0,678401,36550,"NOT VALID: revision B with frozen.start on revision A's routed database, OPEN on frozen alone (29 passed; the command cannot read the router's database schema), but a rebuild rewrote build/pnr with the same bytes during the run"
+handoff_models_1_0_1,56e0ff3,hand-off,,,,,,,,"timing models of both modes at three corners for both revisions, written with each gate input timed on its own: every port slack within 3.9 ps of flat timing (10 ps allowed either way), against 29.8 ps before"
+metrics_signoff_corners,8376dca,own check,,,,,,,,"clock figures at sign-off's views and corners: clk skew 0.510 ns slow and 0.175 ns fast, SRAM advance 0.471 ns on average; coefficient SRAMs 1 and 5 at 0.502 and 0.504 ns miss the 0.5 ns target"
+signoff_revision_b_quiet,8776886,sign-off,1.563,0.000,0.030,0,0,678401,36550,"revision B on a quiet build of cd0f4e2 with --record: OPEN on frozen alone (tool row, the command cannot read the router's database), 29 passed, mutants 29 of 30 and 19 of 20; renewed revision B's rows of signoff.csv"

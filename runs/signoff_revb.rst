@@ -1,13 +1,41 @@
 Revision B sign-off
 ===================
 
-Revision B's configuration, ``signoff/fofb_engine_revb.toml``, was first run
+Revision B's configuration, ``signoff/fofb_engine_revb.toml``, has been run
 whole with ``signoff run signoff/fofb_engine_revb.toml --out
-build/signoff_revb --record`` on the revision B that ``make revb`` made from
-the build of commit ``d173256``, with the configuration as committed in
-``fb533df``. It gave SIGNOFF PASS with 30 checks passed and wrote revision
-B's rows of ``runs/signoff.csv``. Revision B's own checks passed on the same
-build.
+build/signoff_revb --record`` three times. Only the third ran on a quiet
+build, and only its figures stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Configuration
+     - Verdict
+     - Valid
+   * - First, on the build of ``d173256``
+     - ``fb533df``
+     - SIGNOFF PASS, 30 passed
+     - no: a rebuild rewrote the DEFs during the run, and ``frozen`` passed
+       only because of that
+   * - Second, on the build of ``cd0f4e2``
+     - ``8776886``
+     - SIGNOFF OPEN on ``frozen``, 29 passed
+     - no: a rebuild rewrote ``build/pnr`` during the run, with the same
+       bytes
+   * - Third, quiet, on the same build
+     - ``8776886``
+     - see "Quiet run"
+     - yes
+
+First run
+---------
+
+The first run used the revision B that ``make revb`` made from the build of
+commit ``d173256``, with the configuration as committed in ``fb533df``. It
+gave SIGNOFF PASS with 30 checks passed and wrote revision B's rows of
+``runs/signoff.csv``, but it is not a valid sign-off, for the reason given in
+"The frozen item" below, and it is not cited as a pass. Its figures follow.
 
 .. list-table::
    :header-rows: 1
@@ -49,6 +77,8 @@ Lines from the report::
 The frozen item
 ---------------
 
+This section describes the first run.
+
 Revision B touched no instance, so its routed DEF is revision A's, byte for
 byte. The frozen check compares the files before it reads them, and stops
 with ``frozen.start is the final layout itself`` when they are equal, as it
@@ -63,6 +93,48 @@ row whose reason starts with ``tool:``, and the own checks
 cell) and ``check-revb-macros`` (8 macros at revision A's places and
 orientations) compare the two layouts in its place. In a release run, where
 no row may stand, revision B's sign-off fails on this item alone.
+
+Frozen start on revision A's database
+-------------------------------------
+
+``frozen.start`` now names revision A's routed database,
+``build/pnr/final.odb``, the file that ``make revb`` starts its rounds from,
+with the same keep list and reason. Neither layout was rewritten or touched.
+The check does not reach the comparison, because the OpenROAD that sign-off
+runs cannot read the router's database::
+
+  OPEN  frozen       0 of 1 items passed, 129 s
+        error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129; see .../signoff_revb/frozen/start.log
+
+The router writes database schema 0.139, and sign-off's OpenROAD reads up to
+0.129. The item stays in ``signoff/pending`` as a ``tool:`` row that quotes
+those words, and ``check-revb-budget`` and ``check-revb-macros`` still compare
+the two layouts in its place. The command gave no figures for cells added,
+removed, resized or moved or nets rerouted. The own budget check counts 0
+instances added, resized, moved or removed.
+
+Second and quiet runs
+---------------------
+
+The second run, with this configuration, started on the build of
+``cd0f4e2`` while another make target rebuilt ``build/pnr`` in the same
+folder, because a change of the tools' make include had changed every
+stage's input record. The rebuilt files were byte-identical to the ones they
+replaced, but the run is not valid for the same reason as the first.
+
+The third run was made on the same build with nothing else running in the
+build folder. It wrote revision B's rows of ``runs/signoff.csv``, with the
+same figures as before::
+
+  OPEN  frozen       0 of 1 items passed, 129 s
+  PASS  slack        36 of 36 items passed, 186 s
+  PASS  electrical   19 of 19 items passed, 186 s
+  PASS  mutants      2 of 2 items passed, 1360 s
+  SIGNOFF OPEN fofb_engine_revb (not signed off): 29 passed; open: frozen; not applicable: rebuilt, levels, faults, record
+
+Setup 1.5633 ns (slow) and 3.4378 ns (fast), hold 0.1766 ns (slow) and
+0.0304 ns (fast), clock skew 0.510 ns, IR drop 0.157%, mutants 29 of 30 and
+19 of 20. It took 22 min 51 s.
 
 Own checks
 ----------
