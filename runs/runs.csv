@@ -32,3 +32,4 @@ signoff_revision_b_second,8776886,sign-off,1.563,0.000,0.030,0,0,678401,36550,"N
 handoff_models_1_0_1,56e0ff3,hand-off,,,,,,,,"timing models of both modes at three corners for both revisions, written with each gate input timed on its own: every port slack within 3.9 ps of flat timing (10 ps allowed either way), against 29.8 ps before"
 metrics_signoff_corners,8376dca,own check,,,,,,,,"clock figures at sign-off's views and corners: clk skew 0.510 ns slow and 0.175 ns fast, SRAM advance 0.471 ns on average; coefficient SRAMs 1 and 5 at 0.502 and 0.504 ns miss the 0.5 ns target"
 signoff_revision_b_quiet,8776886,sign-off,1.563,0.000,0.030,0,0,678401,36550,"revision B on a quiet build of cd0f4e2 with --record: OPEN on frozen alone (tool row, the command cannot read the router's database), 29 passed, mutants 29 of 30 and 19 of 20; renewed revision B's rows of signoff.csv"
+release_1_0_1,4f63b0b,sign-off,1.563,0.000,0.050,0,0,678401,36550,"make signoff --release from a clean checkout, 3,533 s: revision A PASS (30 passed); revision B FAIL on frozen alone (tool row, the command cannot read the router's database), hold +0.030 ns; metrics and metrics-revb fail on coefficient SRAMs 1 and 5 (0.502, 0.504 ns); other own checks and both hand-offs pass"
