@@ -175,34 +175,31 @@ handoff: handoff-a handoff-b
 # with a shorter clock period
 HANDOFF_BAD := $(HANDOFF_WORK)/tests
 
-test-handoff-check: $(HANDOFF_WORK)/revision_a/check/flat_func_slow_1p08V_125C.pass $(HANDOFF_VIEWS_a)
+# Check revision A's slow model of a mode with the setup of bpm_valid shifted:
+# $(1) mode, $(2) shift in ns, $(3) expected difference, as a pattern
+define handoff_bad_model
+	@echo "test: model check on revision A's slow $(1) model with the setup of bpm_valid shifted by $(2) ns"
+	tclsh tests/cases/handoff/shift_arc.tcl $(HANDOFF_DIR)/revision_a/$(call handoff_model,$(1),slow_1p08V_125C) \
+	    $(HANDOFF_BAD)/$(call handoff_model,$(1),slow_1p08V_125C) bpm_valid setup_rising $(2)
+	@if HANDOFF_REVISION=a HANDOFF_DIR=$(HANDOFF_DIR)/revision_a HANDOFF_WORK=$(HANDOFF_WORK)/revision_a \
+	    CHECK_STEP=model CHECK_MODE=$(1) CHECK_CORNER=slow_1p08V_125C CHECK_MODEL=$(HANDOFF_BAD)/$(call handoff_model,$(1),slow_1p08V_125C) \
+	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/model_$(1).log 2>&1; then \
+	    cat $(HANDOFF_BAD)/model_$(1).log; echo "FAIL: the model check passed a changed arc"; exit 1; fi
+	@grep -E "^FAIL" $(HANDOFF_BAD)/model_$(1).log
+	@grep -q "^FAIL handoff_a_model_port_$(1)_slow_1p08V_125C bpm_valid setup slack: model .*difference $(3)" $(HANDOFF_BAD)/model_$(1).log \
+	    || { tail -5 $(HANDOFF_BAD)/model_$(1).log; echo "FAIL: the model check failed for another reason"; exit 1; }
+	@if grep "^FAIL" $(HANDOFF_BAD)/model_$(1).log | grep -v " bpm_valid setup "; then \
+	    echo "FAIL: the model check found more than the changed arc"; exit 1; fi
+	@echo "PASS: the model check rejects a changed arc in the $(1) model"
+endef
+
+# An optimistic arc in the functional model and a pessimistic one in the
+# shift model
+test-handoff-check: $(HANDOFF_WORK)/revision_a/check/flat_func_slow_1p08V_125C.pass \
+    $(HANDOFF_WORK)/revision_a/check/flat_shift_slow_1p08V_125C.pass $(HANDOFF_VIEWS_a)
 	@mkdir -p $(HANDOFF_BAD)
-	@echo "test: model check on revision A's slow model with the setup of bpm_valid 0.1 ns shorter"
-	tclsh tests/cases/handoff/shift_arc.tcl $(HANDOFF_DIR)/revision_a/$(TOP)_slow_1p08V_125C.lib \
-	    $(HANDOFF_BAD)/$(TOP)_slow_1p08V_125C.lib bpm_valid setup_rising -0.1
-	@if HANDOFF_REVISION=a HANDOFF_DIR=$(HANDOFF_DIR)/revision_a HANDOFF_WORK=$(HANDOFF_WORK)/revision_a \
-	    CHECK_STEP=model CHECK_MODE=func CHECK_CORNER=slow_1p08V_125C CHECK_MODEL=$(HANDOFF_BAD)/$(TOP)_slow_1p08V_125C.lib \
-	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/model.log 2>&1; then \
-	    cat $(HANDOFF_BAD)/model.log; echo "FAIL: the model check passed a changed arc"; exit 1; fi
-	@grep -E "^FAIL" $(HANDOFF_BAD)/model.log
-	@grep -q "^FAIL handoff_a_model_port_func_slow_1p08V_125C bpm_valid setup slack: model .*difference [+]0[.]1" $(HANDOFF_BAD)/model.log \
-	    || { tail -5 $(HANDOFF_BAD)/model.log; echo "FAIL: the model check failed for another reason"; exit 1; }
-	@if grep "^FAIL" $(HANDOFF_BAD)/model.log | grep -v " bpm_valid setup "; then \
-	    echo "FAIL: the model check found more than the changed arc"; exit 1; fi
-	@echo "PASS: the model check rejects a changed arc"
-	@echo "test: model check on revision A's slow shift model with the setup of bpm_valid 0.02 ns longer"
-	tclsh tests/cases/handoff/shift_arc.tcl $(HANDOFF_DIR)/revision_a/$(TOP)_shift_slow_1p08V_125C.lib \
-	    $(HANDOFF_BAD)/$(TOP)_shift_slow_1p08V_125C.lib bpm_valid setup_rising 0.02
-	@if HANDOFF_REVISION=a HANDOFF_DIR=$(HANDOFF_DIR)/revision_a HANDOFF_WORK=$(HANDOFF_WORK)/revision_a \
-	    CHECK_STEP=model CHECK_MODE=shift CHECK_CORNER=slow_1p08V_125C CHECK_MODEL=$(HANDOFF_BAD)/$(TOP)_shift_slow_1p08V_125C.lib \
-	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/model_shift.log 2>&1; then \
-	    cat $(HANDOFF_BAD)/model_shift.log; echo "FAIL: the model check passed a pessimistic arc"; exit 1; fi
-	@grep -E "^FAIL" $(HANDOFF_BAD)/model_shift.log
-	@grep -q "^FAIL handoff_a_model_port_shift_slow_1p08V_125C bpm_valid setup slack: model .*difference -0[.]01" $(HANDOFF_BAD)/model_shift.log \
-	    || { tail -5 $(HANDOFF_BAD)/model_shift.log; echo "FAIL: the model check failed for another reason"; exit 1; }
-	@if grep "^FAIL" $(HANDOFF_BAD)/model_shift.log | grep -v " bpm_valid setup "; then \
-	    echo "FAIL: the model check found more than the changed arc"; exit 1; fi
-	@echo "PASS: the model check rejects a pessimistic arc in the shift model"
+	$(call handoff_bad_model,func,-0.1,[+]0[.]1)
+	$(call handoff_bad_model,shift,0.02,-0[.]01)
 	@echo "test: timing check on revision A's functional SDC with the clk period 0.1 ns shorter"
 	@rm -rf $(HANDOFF_BAD)/views && mkdir -p $(HANDOFF_BAD)/views
 	@for view in $(HANDOFF_VIEWS_a); do ln -s $(abspath $$view) $(HANDOFF_BAD)/views/; done

@@ -112,17 +112,4 @@ proc some_names {names {most 4}} {
 }
 
 # Report each finding
-set failures 0
-proc fail {key message} {
-  global failures
-  incr failures
-  puts "FAIL $key $message"
-}
-
-proc judge {condition key message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "ok   $key $message"
-  } else {
-    fail $key $message
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]

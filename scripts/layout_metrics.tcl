@@ -1,19 +1,6 @@
 # Layout metrics of the cells
 
-set failures 0
-proc fail {key message} {
-  global failures
-  incr failures
-  puts "FAIL $key $message"
-}
-
-proc judge {condition key message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "ok   $key $message"
-  } else {
-    fail $key $message
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc measure {} {
   global env

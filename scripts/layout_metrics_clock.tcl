@@ -1,19 +1,6 @@
 # Layout metrics clock trees
 
-set failures 0
-proc fail {key message} {
-  global failures
-  incr failures
-  puts "FAIL $key $message"
-}
-
-proc judge {condition key message} {
-  if {[uplevel 1 [list expr $condition]]} {
-    puts "ok   $key $message"
-  } else {
-    fail $key $message
-  }
-}
+source [file join [file dirname [info script]] check_report.tcl]
 
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
