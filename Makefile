@@ -150,7 +150,8 @@ define own_checks_run
 	    $(MAKE) --no-print-directory $$check > $(CHECKS)/own/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    grep -E "^(ok|FAIL|PASS|info metrics_|reset sim|metrics)" $(CHECKS)/own/$$check.log || tail -5 $(CHECKS)/own/$$check.log; \
 	done; \
-	tclsh scripts/pending_rows.tcl signoff/pending $(foreach check,$(1),$(CHECKS)/own/$(check).log) \
+	OWN_CHECK_NAMES="$(OWN_CHECKS) $(REVB_OWN_CHECKS_ALL)" tclsh scripts/pending_rows.tcl signoff/pending \
+	    $(foreach check,$(1),$(CHECKS)/own/$(check).log) \
 	    || failed="$$failed pending"; \
 	if [ -n "$$failed" ]; then echo "FAIL: own checks$$failed"; exit 1; fi
 	@echo "PASS: own checks $(1)"

@@ -11,13 +11,22 @@ if {[llength $argv] < 2} {
 set pending [lindex $argv 0]
 set logs [lrange $argv 1 end]
 
+# Find the check that owns a key, the longest name that it begins with
+# The names of the other own checks come from OWN_CHECK_NAMES, so that a row
+# of metrics-revb (metrics_revb_...) is not taken for one of metrics.
 proc owner {key prefixes} {
+  set found ""
   foreach prefix $prefixes {
-    if {$key eq $prefix || [string match ${prefix}_* $key]} {
-      return $prefix
+    if {($key eq $prefix || [string match ${prefix}_* $key]) && [string length $prefix] > [string length $found]} {
+      set found $prefix
     }
   }
-  return ""
+  return $found
+}
+
+set others {}
+if {[info exists env(OWN_CHECK_NAMES)]} {
+  set others [string map {- _} $env(OWN_CHECK_NAMES)]
 }
 
 # Collect the misses of each log
@@ -56,7 +65,7 @@ if {[file exists $pending]} {
 set output {}
 foreach row $rows {
   set key [lindex [split [string trim $row]] 0]
-  if {$key eq "" || [string match #* $key] || [owner $key $prefixes] eq ""} {
+  if {$key eq "" || [string match #* $key] || [owner $key [concat $prefixes $others]] ni $prefixes} {
     lappend output $row
     continue
   }
