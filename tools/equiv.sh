@@ -53,7 +53,10 @@ cp -r "$stages" in/stages
 echo "equivalence: writing the reference from ${#rtl_files[@]} RTL files"
 lib_options=()
 for library in "${libraries[@]}"; do lib_options+=(--lib "$library"); done
-gatesyn ref --top $top "${lib_options[@]}" --remove-port scan_out \
+define_options=()
+for name in ${RTL_DEFINES:-}; do define_options+=(-D "$name"); done
+echo "equivalence: defines ${RTL_DEFINES:-none}"
+gatesyn ref --top $top "${lib_options[@]}" "${define_options[@]}" --remove-port scan_out \
     --findings in/findings.txt -o in/ref.v "${rtl_files[@]}" > ref.log 2>&1 \
     || { cat ref.log; echo "FAIL: equivalence: no reference"; exit 1; }
 grep -vE "^(wire|module|file|box|memory) " in/findings.txt || true

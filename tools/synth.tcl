@@ -39,7 +39,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-read_rtl -top $top {*}$rtl_files
+# Take the design file's defines, which select a variant of the RTL
+set define_options {}
+if {[info exists env(RTL_DEFINES)]} {
+    foreach name $env(RTL_DEFINES) {
+        lappend define_options -define $name
+    }
+}
+puts "defines: [expr {[llength $define_options] ? [lmap {flag name} $define_options {set name}] : {none}}]"
+
+read_rtl -top $top {*}$define_options {*}$rtl_files
 
 # Group the cells by module for the counts by unit. Kept modules name their
 # registers with a slash, so give synthesis a copy of the constraints in that form.
