@@ -3,11 +3,30 @@
 TOP := fofb_engine
 BUILD := build
 CONFIG := signoff/$(TOP).toml
+DESIGN_FILE := design.json
 FUNC_SDC := constraints/$(TOP)_func.sdc
 SHIFT_SDC := constraints/$(TOP)_shift.sdc
+LAYOUT_SETTINGS :=
 
-# RTL files in the order that design.json gives them
-RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+# Speed grade at 125 MHz
+# 'make VARIANT=125 TARGET' runs a target on the grade, with its own design
+# file, constraints, configuration and layout settings, in its own build folder.
+VARIANT ?=
+ifeq ($(VARIANT),125)
+BUILD := build/grade_125
+CONFIG := signoff/$(TOP)_125.toml
+DESIGN_FILE := design_125.json
+FUNC_SDC := constraints/$(TOP)_125_func.sdc
+SHIFT_SDC := constraints/$(TOP)_125_shift.sdc
+LAYOUT_SETTINGS := flow/grade_125.tcl
+else ifneq ($(VARIANT),)
+$(error VARIANT=$(VARIANT) is not a variant of this design; use 125 or leave it empty)
+endif
+
+# RTL files and defines in the order that the design file gives them
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
+RTL_DEFINES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)")).get("defines") or []))' 2>/dev/null)
+export RTL_DEFINES
 
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
@@ -48,11 +67,17 @@ FORCE:
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(STAMPS)/synth.sha256: FORCE
-	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk)
+# Keep the defines in a file, so that a change of them redoes synthesis
+$(STAMPS)/defines.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "defines: $(RTL_DEFINES)" > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(STAMPS)/synth.sha256: $(STAMPS)/defines.txt FORCE
+	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(STAMPS)/defines.txt)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
-	@test -n "$(RTL_FILES)" || { echo "FAIL: no RTL files, since design.json lists none"; exit 1; }
+	@test -n "$(RTL_FILES)" || { echo "FAIL: no RTL files, since $(DESIGN_FILE) lists none"; exit 1; }
 	$(call synth_run,$(SYNTH_DIR),$(FUNC_SDC),$(RTL_FILES))
 
 synth-units: $(SYNTH_DIR)/units/$(TOP).v
@@ -83,8 +108,8 @@ EQUIV_NETLIST ?= $(LAYOUT_DIR)/chains.v
 
 equiv: $(BUILD)/equiv/pass
 
-$(STAMPS)/equiv.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh)
+$(STAMPS)/equiv.sha256: $(EQUIV_NETLIST) $(SYNTH_NETLIST) $(STAMPS)/defines.txt FORCE
+	$(call content_stamp,$(EQUIV_NETLIST) $(RTL_FILES) tools/equiv.sh $(STAMPS)/defines.txt)
 
 $(BUILD)/equiv/pass: $(STAMPS)/equiv.sha256
 	@rm -f $@
@@ -93,8 +118,8 @@ $(BUILD)/equiv/pass: $(STAMPS)/equiv.sha256
 
 equiv-synth: $(BUILD)/equiv_synth/pass
 
-$(STAMPS)/equiv_synth.sha256: $(SYNTH_NETLIST) FORCE
-	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh)
+$(STAMPS)/equiv_synth.sha256: $(SYNTH_NETLIST) $(STAMPS)/defines.txt FORCE
+	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh $(STAMPS)/defines.txt)
 
 $(BUILD)/equiv_synth/pass: $(STAMPS)/equiv_synth.sha256
 	@rm -f $@

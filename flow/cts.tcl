@@ -74,7 +74,11 @@ puts "cts: [llength $srams] SRAM clock pins taken off clk"
 # The leaves drive eight pins at most, the fanout limit of the kit's Liberty
 # files, which holds for clock nets too.
 estimate_parasitics -placement
-clock_tree_synthesis -sink_clustering_size 8
+if {[info exists clock_max_skew]} {
+  clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew
+} else {
+  clock_tree_synthesis -sink_clustering_size 8
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -126,13 +130,20 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Aim each SRAM clock 0.4 ns ahead of its registers at the slow corner
+# Aim each SRAM clock ahead of its registers at the slow corner
 # A dedicated buffer beside the chosen tree buffer drives the SRAM pin, so the
 # tree net takes only a buffer input. The first pick assumes a delay for that
 # buffer and its wire. The delay measured on the legal placement then
 # replaces the guess for a second pick wherever the advance missed.
-set advance_aim 0.4
-set advance_tolerance 0.08
+# The aim is 0.4 ns within 0.08 ns. A variant's settings give a window for
+# each SRAM type instead, and the aim is its middle, within its inner half.
+proc advance_aim {sram} {
+  if {![info exists ::sram_advance_windows]} {
+    return {0.4 0.08}
+  }
+  lassign [dict get $::sram_advance_windows [[$sram getMaster] getName]] low high
+  return [list [expr {($low + $high) / 2.0}] [expr {($high - $low) / 4.0}]]
+}
 set candidates [tree_nets $clock_port_net]
 puts "cts: [llength $candidates] buffered nets in the clk tree"
 
@@ -203,6 +214,7 @@ foreach sram $srams {
 for {set round 1} {$round <= 3} {incr round} {
   set moved 0
   dict for {sram entry} $hung {
+    lassign [advance_aim $sram] advance_aim advance_tolerance
     set register_mean [mean [lmap pin [dict get $entry registers] {clock_arrival $pin slow}]]
     if {[dict get $entry tree] ne {}} {
       lassign [dict get $entry tree] inst net arrival

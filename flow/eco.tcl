@@ -15,6 +15,26 @@ set rules $platform_dir/rcx_patterns.rules
 set setup_target 0.0
 set hold_target 0.05
 
+# Extract the routed design and read its parasitics
+# With sign-off's views, each corner gets sign-off's own extraction, so that
+# hold needs only the target that the variant's settings give.
+proc read_extracted {name} {
+  global layout_dir rules timing_views
+  if {[info exists timing_views] && $timing_views eq "signoff"} {
+    write_signoff_spef $layout_dir/$name.spef $layout_dir/${name}_slow.spef $layout_dir/${name}_fast.spef
+    read_spef -corner slow $layout_dir/${name}_slow.spef
+    read_spef -corner fast $layout_dir/${name}_fast.spef
+  } else {
+    extract_parasitics -ext_model_file $rules
+    write_spef $layout_dir/$name.spef
+    read_spef $layout_dir/$name.spef
+  }
+}
+
+if {[info exists eco_hold_target]} {
+  set hold_target $eco_hold_target
+}
+
 # Count limit violations with the test ports out of case analysis, since
 # the router's timer gives constant nets no slew and sign-off times them
 proc limit_violations {} {
@@ -24,9 +44,7 @@ proc limit_violations {} {
   return [llength [regexp -all -inline -line {VIOLATED} $report]]
 }
 
-extract_parasitics -ext_model_file $rules
-write_spef $layout_dir/eco.spef
-read_spef $layout_dir/eco.spef
+read_extracted eco
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set limits_before [limit_violations]
@@ -73,9 +91,7 @@ save_stage final
 write_verilog $layout_dir/final.v
 
 # Report timing on extracted parasitics
-extract_parasitics -ext_model_file $rules
-write_spef $layout_dir/final.spef
-read_spef $layout_dir/final.spef
+read_extracted final
 report_checks -path_delay max -group_path_count 10 -fields {slew fanout} -format full_clock_expanded \
   > $report_dir/final_setup_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/final_hold_paths.rpt

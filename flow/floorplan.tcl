@@ -32,6 +32,41 @@ set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_wid
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 set margin_x [expr {10 * $site_width}]
 set margin_y $row_height
+
+# Read the outline and pins of a reference floorplan
+# A part that takes another's place on the chip keeps its die and pins, so
+# its core is the reference's die less the same margins.
+proc reference_floorplan {def_file} {
+  set handle [open $def_file]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "floorplan: no units in $def_file"
+  }
+  if {![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $text -> die_x die_y]} {
+    error "floorplan: no rectangular die in $def_file"
+  }
+  if {![regexp {\nPINS (\d+) ;(.*?)\nEND PINS} $text -> count section]} {
+    error "floorplan: no pins in $def_file"
+  }
+  set pins {}
+  set pattern {\n\s+- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+  foreach {match name layer x1 y1 x2 y2 x y} [regexp -all -inline $pattern $section] {
+    lappend pins [list $name $layer [expr {($x + ($x1 + $x2) / 2.0) / $units}] [expr {($y + ($y1 + $y2) / 2.0) / $units}] \
+      [expr {double($x2 - $x1) / $units}] [expr {double($y2 - $y1) / $units}]]
+  }
+  if {[llength $pins] != $count} {
+    error "floorplan: read [llength $pins] of the $count pins of $def_file"
+  }
+  return [list [expr {double($die_x) / $units}] [expr {double($die_y) / $units}] $pins]
+}
+
+if {[info exists floorplan_reference]} {
+  lassign [reference_floorplan $floorplan_reference] reference_die_x reference_die_y reference_pins
+  set core_width [expr {$reference_die_x - 2 * $margin_x}]
+  set core_height [expr {$reference_die_y - 2 * $margin_y}]
+  puts "floorplan: outline and [llength $reference_pins] pins from $floorplan_reference"
+}
 set core_llx $margin_x
 set core_lly $margin_y
 set core_urx [expr {$core_llx + $core_width}]
@@ -263,8 +298,22 @@ set_io_pin_constraint -region bottom:[span $south_east_low [expr {$south_east_lo
 set_io_pin_constraint -region bottom:[span [expr {$south_east_low + 20.0}] [expr {$core_urx - 10.0}]] \
   -pin_names [ports_matching {rst_n sample_tick scan_* test_mode}]
 
-place_pins -hor_layers Metal3 -ver_layers Metal4 \
-  -exclude top:[span $keepout_llx $die_urx] -exclude right:[span $keepout_lly $die_ury]
+if {[info exists floorplan_reference]} {
+  foreach pin $reference_pins {
+    lassign $pin name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+  }
+
+  # Leave the pins placed, not fixed, as the reference has them
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      $bpin setPlacementStatus PLACED
+    }
+  }
+} else {
+  place_pins -hor_layers Metal3 -ver_layers Metal4 \
+    -exclude top:[span $keepout_llx $die_urx] -exclude right:[span $keepout_lly $die_ury]
+}
 
 # Report the macros
 foreach inst [concat $coef_insts $orbit_inst $state_inst] {

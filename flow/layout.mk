@@ -3,7 +3,8 @@
 LAYOUT_DIR ?= $(BUILD)/pnr
 LAYOUT_NETLIST ?= $(SYNTH_NETLIST)
 LAYOUT_SDC ?= $(FUNC_SDC)
-LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC)
+LAYOUT_ENV = LAYOUT_DIR=$(LAYOUT_DIR) LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+    LAYOUT_SETTINGS=$(LAYOUT_SETTINGS) LAYOUT_REFERENCE=$(LAYOUT_REFERENCE)
 LAYOUT_STAMPS = $(LAYOUT_DIR)/stamps
 PLACED_DEF := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST := $(LAYOUT_DIR)/place.v
@@ -24,6 +25,18 @@ GDS_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcel
 GDS_CELLS = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
     $(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds)
 
+# A variant's settings, and the files that they read
+LAYOUT_SETTINGS_FILES := $(if $(LAYOUT_SETTINGS),$(LAYOUT_SETTINGS) flow/signoff_views.tcl)
+
+# A variant takes its outline and pins from revision A's floorplan
+REVISION_A_DIR := build/pnr
+LAYOUT_REFERENCE := $(if $(VARIANT),$(REVISION_A_DIR)/floorplan.def)
+
+ifneq ($(VARIANT),)
+$(REVISION_A_DIR)/floorplan.def: FORCE
+	$(MAKE) --no-print-directory VARIANT= BUILD=build floorplan
+endif
+
 .PHONY: floorplan scan pdn place chains cts repair groute route eco gds scan-shift test-scan-shift revb-forecast \
         check-floorplan check-floorplan-bad layout-picture signoff
 
@@ -42,13 +55,13 @@ endef
 # change in content: $(1) stage, $(2) script, $(3) inputs, $(4) more outputs
 define layout_stage
 $(LAYOUT_STAMPS)/$(1).sha256: $(3) FORCE
-	$$(call content_stamp,$(3) $(2) flow/setup.tcl tools/tools.mk)
+	$$(call content_stamp,$(3) $(2) flow/setup.tcl tools/tools.mk $(LAYOUT_SETTINGS_FILES))
 
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(4) &: $(LAYOUT_STAMPS)/$(1).sha256
 	$$(call layout_run,$(1),$(2))
 endef
 
-$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_SDC)))
+$(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYOUT_SDC) $(LAYOUT_REFERENCE)))
 $(eval $(call layout_stage,scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/scan.odb))
 $(eval $(call layout_stage,place,flow/place.tcl,$(LAYOUT_DIR)/pdn.odb,$(PLACED_NETLIST)))

@@ -8,6 +8,11 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2
 set cell_dir $kit/libs.ref/sg13g2_stdcell
 set sram_dir $kit/libs.ref/sg13g2_sram
 
+# Take a variant's settings
+if {[info exists ::env(LAYOUT_SETTINGS)] && $::env(LAYOUT_SETTINGS) ne ""} {
+  source $::env(LAYOUT_SETTINGS)
+}
+
 # Read the technology and cell views that sign-off reads
 # The kit's own technology LEF names its TopMetal1 via rule differently, so a
 # DEF written against it cannot be read by sign-off.
@@ -27,12 +32,23 @@ set side_halo 6.0
 set_thread_count 4
 
 # Read timing libraries by corner
+# A variant may time with the views that sign-off reads, so that repair sees
+# the same cell and SRAM tables as the check.
 define_corners slow fast
-read_liberty -corner slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-foreach master $sram_masters {
-  read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+if {[info exists timing_views] && $timing_views eq "signoff"} {
+  source [file join [file dirname [info script]] signoff_views.tcl]
+  foreach {corner name} {slow slow_1p08V_125C fast fast_1p32V_m40C} {
+    foreach file [signoff_libraries $name] {
+      read_liberty -corner $corner $file
+    }
+  }
+} else {
+  read_liberty -corner slow $cell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+  read_liberty -corner fast $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+  foreach master $sram_masters {
+    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
+    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  }
 }
 
 # Load a stage and its constraints
