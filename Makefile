@@ -42,7 +42,7 @@ FINAL_DB ?= $(LAYOUT_DIR)/final.odb
 .PHONY: all synth synth-units floorplan place check-placed equiv equiv-synth \
         early early-synth bench mutants coverage test-checks test-placed-check test-equiv-check \
         test-synth-check reset-sim reset-sim-rtl reset-sim-synth reset-sim-final test-reset-sim \
-        metrics test-metrics own-checks ci versions clean FORCE
+        metrics test-metrics own-checks ci ci-steps versions clean FORCE
 
 all: synth
 
@@ -252,8 +252,12 @@ test-metrics: $(FINAL_DB)
 # Continuous integration, each step timed. Every step runs, so that one
 # failure does not hide the others, and the run fails at the end.
 CI_STEPS := bench mutants prove-survivors test-prove-survivors coverage synth place check-placed equiv early check-floorplan check-floorplan-bad test-checks
+ifeq ($(VARIANT),125)
+CI_STEPS := bench mutants coverage synth place check-placed equiv early
+endif
+CI_LOGS := $(BUILD)/ci
 
-ci:
+ci-steps:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
 	    start=$$(date +%s); \
@@ -262,6 +266,20 @@ ci:
 	    echo "ci: $$step took $$(( $$(date +%s) - start )) s"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL: ci steps$$failed"; exit 1; fi
+	@echo "PASS: ci steps of $(CONFIG)"
+
+# Run revision A's steps and the grade's side by side, once revision A's
+# floorplan, which the grade's reads, is built
+ci:
+	@mkdir -p $(CI_LOGS)
+	@$(MAKE) --no-print-directory floorplan
+	@$(MAKE) --no-print-directory ci-steps > $(CI_LOGS)/revision_a.log 2>&1 & revision_a=$$!; \
+	$(MAKE) --no-print-directory VARIANT=125 ci-steps > $(CI_LOGS)/grade_125.log 2>&1 & grade=$$!; \
+	failed=""; \
+	wait $$revision_a || failed="$$failed revision_a"; \
+	wait $$grade || failed="$$failed grade_125"; \
+	for log in $(CI_LOGS)/revision_a.log $(CI_LOGS)/grade_125.log; do echo "ci: $$log"; cat $$log; done; \
+	if [ -n "$$failed" ]; then echo "FAIL: ci of$$failed"; exit 1; fi
 	@echo "PASS: ci"
 
 versions:

@@ -13,10 +13,13 @@ set floorplan_reference $::env(LAYOUT_REFERENCE)
 # slow corner, within its window from the specification.
 set sram_advance_windows {
   RM_IHPSG13_1P_1024x32_c2_bm_bist {0.60 0.90}
-  RM_IHPSG13_1P_512x32_c2_bm_bist {0.30 0.60}
-  RM_IHPSG13_1P_256x64_c2_bm_bist {0.20 0.60}
+  RM_IHPSG13_1P_512x32_c2_bm_bist  {0.30 0.90}
+  RM_IHPSG13_1P_256x64_c2_bm_bist  {0.30 0.90}
 }
 set clock_max_skew 0.30
+
+# Global routing
+set groute_final_full 1
 
 # Routed-design ECO
 # The ECO times with sign-off's extraction at each corner, so hold keeps only

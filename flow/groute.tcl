@@ -47,6 +47,20 @@ global_route -end_incremental
 check_antennas -report_file $report_dir/groute_antennas.rpt
 check_placement -verbose
 
+# Route the repaired design afresh where the settings ask for it
+# An incremental route stores no congestion report of its own and leaves the
+# first route's in place, so a fresh route tells whether overflow is left.
+# The first route's markers are destroyed too, since the router writes them into the
+# new report.
+if {[info exists groute_final_full] && $groute_final_full} {
+  set markers [[ord::get_db_block] findMarkerCategory "Global route"]
+  if {$markers ne "NULL" && $markers ne ""} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  file delete -force $congestion_report
+  global_route -congestion_iterations 100 -congestion_report_file $congestion_report -verbose
+}
+
 # Report timing and congestion
 estimate_parasitics -global_routing
 report_checks -path_delay max -group_path_count 10 -fields {slew fanout} -format full_clock_expanded \

@@ -32,13 +32,16 @@ LAYOUT_SETTINGS_FILES := $(if $(LAYOUT_SETTINGS),$(LAYOUT_SETTINGS) flow/signoff
 REVISION_A_DIR := build/pnr
 LAYOUT_REFERENCE := $(if $(VARIANT),$(REVISION_A_DIR)/floorplan.def)
 
+# Build revision A's floorplan only where it is missing, so that a variant's
+# run never rebuilds revision A's folder beside a run of revision A's own.
+# The variant's floorplan stage reads its content, so it follows any change.
 ifneq ($(VARIANT),)
-$(REVISION_A_DIR)/floorplan.def: FORCE
+$(REVISION_A_DIR)/floorplan.def:
 	$(MAKE) --no-print-directory VARIANT= BUILD=build floorplan
 endif
 
 .PHONY: floorplan scan pdn place chains cts repair groute route eco gds scan-shift test-scan-shift revb-forecast \
-        check-floorplan check-floorplan-bad layout-picture signoff
+        check-floorplan check-floorplan-bad layout-picture signoff signoff-grade
 
 # Run one stage: $(1) stage name, $(2) script
 define layout_run
@@ -116,12 +119,13 @@ test-scan-shift: $(LAYOUT_DIR)/chains.v $(SCAN_CHAINS)
 	    || { tail -5 $(LAYOUT_DIR)/tests/scan_shift.log; echo "FAIL: the scan shift failed for another reason"; exit 1; }
 	@echo "PASS: the scan shift rejects a broken chain"
 
-# Rebuild both revisions and sign them off
+# Rebuild both revisions and the speed grade and sign them off
 # Revision A is built to GDS, shifted and signed off, then revision B's ECO
 # runs on its routed database and is signed off with its own configuration,
-# and the hand-off views of both are written and read back. Every step runs,
-# so that one failure hides no other. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv, and --release applies the release bars to both.
+# then the grade is built and signed off with its own, and the hand-off views
+# of all three are written and read back. Every step runs, so that one
+# failure hides no other. SIGNOFF_FLAGS=--record renews runs/signoff.csv,
+# and --release applies the release bars to each.
 signoff: $(FINAL_GDS)
 	@failed=""; \
 	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift"; \
@@ -133,10 +137,22 @@ signoff: $(FINAL_GDS)
 	    signoff run -j 4 $(REVB_CONFIG) --out $(REVB_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff-revb"; \
 	    $(MAKE) --no-print-directory own-checks-revb || failed="$$failed own-checks-revb"; \
 	    $(MAKE) --no-print-directory test-revb-checks || failed="$$failed test-revb-checks"; \
-	    $(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	else failed="$$failed revb"; fi; \
+	$(MAKE) --no-print-directory VARIANT=125 signoff-grade SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed grade_125"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
-	@echo "PASS: both revisions signed off, own checks and hand-off views pass"
+	@echo "PASS: both revisions and the grade signed off, own checks and hand-off views pass"
+
+# Build a variant to GDS, shift its chains, sign it off and run its own checks
+signoff-grade: $(FINAL_GDS)
+	@test -n "$(VARIANT)" || { echo "FAIL: signoff-grade needs VARIANT"; exit 1; }
+	@failed=""; \
+	$(MAKE) --no-print-directory scan-shift || failed="$$failed scan-shift-$(VARIANT)"; \
+	signoff run -j 4 $(CONFIG) -D synth_dir=$(SYNTH_DIR) -D layout_dir=$(LAYOUT_DIR) --out $(SIGNOFF_OUT) \
+	    $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(VARIANT)"; \
+	$(MAKE) --no-print-directory own-checks-$(VARIANT) || failed="$$failed own-checks-$(VARIANT)"; \
+	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
+	@echo "PASS: $(CONFIG) signed off, own checks pass"
 
 # Hold the floorplan and the placed design to their targets
 check-floorplan: $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF)
