@@ -1,16 +1,19 @@
 # Floorplan and scan check
 
+# Misses are kept by group, so that each group can have one key of its own
 set failures 0
-proc fail {message} {
-  global failures
+set failed [dict create]
+proc fail {message {group ""}} {
+  global failures failed
   incr failures
+  dict lappend failed $group $message
   puts "FAIL $message"
 }
-proc check {condition message} {
+proc check {condition message {group ""}} {
   if {[uplevel 1 [list expr $condition]]} {
     puts "ok   $message"
   } else {
-    fail $message
+    fail $message $group
   }
 }
 
@@ -24,6 +27,44 @@ proc overlaps {box x1 y1 x2 y2} {
 
 proc covers {box x1 y1 x2 y2} {
   return [expr {[$box xMin] <= $x1 && [$box yMin] <= $y1 && [$box xMax] >= $x2 && [$box yMax] >= $y2}]
+}
+
+# Read the place and orientation of each SRAM of a DEF, in the units of the
+# design checked
+proc read_macro_places {def dbu} {
+  set handle [open $def]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS\s+DISTANCE\s+MICRONS\s+(\d+)\s*;} $text -> units]} {
+    error "no distance units in $def"
+  }
+  set first [string first "\nCOMPONENTS " $text]
+  set last [string first "\nEND COMPONENTS" $text]
+  if {$first < 0 || $last < $first} {
+    error "no COMPONENTS section in $def"
+  }
+  set orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MYR90 FE MXR90}
+  set places [dict create]
+  foreach statement [split [string range $text $first $last] ";"] {
+    if {![regexp {^\s*-\s+(\S+)\s+RM_IHPSG13_\w+\s} $statement -> name]} {
+      continue
+    }
+    if {![regexp {\+\s*(FIXED|PLACED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)} $statement -> status x y orient]
+        || ![dict exists $orients $orient]} {
+      error "cannot read the place of [string trim $statement] in $def"
+    }
+    dict set places [string map {\\ {}} $name] [list [expr {round($x * double($dbu) / $units)}] \
+      [expr {round($y * double($dbu) / $units)}] [dict get $orients $orient]]
+  }
+  if {[dict size $places] == 0} {
+    error "no SRAM in $def"
+  }
+  return $places
+}
+
+proc describe_place {place} {
+  lassign $place x y orient
+  return [format "(%.2f, %.2f) %s" [um $x] [um $y] $orient]
 }
 
 proc run_checks {} {
@@ -94,7 +135,14 @@ proc run_checks {} {
   set free_area [expr {$core_width * $core_height - 180.0 * 180.0}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
   if {$stage eq "floorplan"} {
-    check {abs($utilization - 52.0) <= 1.0} [format "utilization %.1f%% at the floorplan (52%%)" $utilization]
+    # A part in another's outline gives its own range in CHECK_UTILIZATION
+    set range {51.0 53.0}
+    if {[info exists ::env(CHECK_UTILIZATION)] && $::env(CHECK_UTILIZATION) ne ""} {
+      set range $::env(CHECK_UTILIZATION)
+    }
+    lassign $range low high
+    check {$utilization >= $low && $utilization <= $high} \
+      [format "utilization %.1f%% at the floorplan (%.0f to %.0f%%)" $utilization $low $high]
   } else {
     puts [format "info utilization %.1f%% after placement" $utilization]
   }
@@ -160,6 +208,33 @@ proc run_checks {} {
   }
   check {[lsort [array names coef]] eq {0 1 2 3 4 5}} "six coefficient macros, 0 to 5"
   check {[llength $orbit] == 1 && [llength $state] == 1} "one orbit and one state SRAM"
+
+  # Check the macros against a reference floorplan, when one is given
+  if {[info exists env(CHECK_REFERENCE_DEF)] && $env(CHECK_REFERENCE_DEF) ne ""} {
+    set reference_def $env(CHECK_REFERENCE_DEF)
+    if {![file readable $reference_def]} {
+      error "cannot read $reference_def"
+    }
+    set reference [read_macro_places $reference_def $dbu]
+    set names {}
+    foreach inst $macros {
+      set name [string map {\\ {}} [$inst getName]]
+      lappend names $name
+      set place [concat [$inst getLocation] [$inst getOrient]]
+      if {![dict exists $reference $name]} {
+        fail "$name at [describe_place $place] is not in $reference_def" macros
+        continue
+      }
+      set expected [dict get $reference $name]
+      check {$place eq $expected} \
+        "$name at [describe_place $place], $reference_def has [describe_place $expected]" macros
+    }
+    foreach name [dict keys $reference] {
+      if {$name ni $names} {
+        fail "$name of $reference_def is missing" macros
+      }
+    }
+  }
 
   # Check macro orientation and position
   foreach inst $macros {
@@ -361,9 +436,26 @@ proc run_checks {} {
   }
 }
 
+# Key the misses of each group for the own checks, when a key is given
+set key ""
+if {[info exists env(CHECK_KEY)] && $env(CHECK_KEY) ne ""} {
+  set key $env(CHECK_KEY)_$env(CHECK_STAGE)
+}
 if {[catch run_checks message]} {
   puts "FAIL check could not run: $message"
+  if {$key ne ""} {
+    puts "FAIL $key could not run: $message"
+  }
   exit 1
+}
+if {$key ne ""} {
+  dict for {group messages} $failed {
+    set summary [lindex $messages 0]
+    if {[llength $messages] > 1} {
+      set summary "[llength $messages] misses, first $summary"
+    }
+    puts "FAIL [join [concat $key $group] _] $summary"
+  }
 }
 if {$failures > 0} {
   puts "check_floorplan: FAIL ($failures)"

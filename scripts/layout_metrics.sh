@@ -5,7 +5,7 @@ set -uo pipefail
 for name in METRICS_DB METRICS_DEF METRICS_SDC METRICS_DIR PNR_RUN; do
     [ -n "${!name:-}" ] || { echo "FAIL metrics could not run: $name is not set"; exit 1; }
 done
-for file in "$METRICS_DB" "$METRICS_DEF" "$METRICS_SDC"; do
+for file in "$METRICS_DB" "$METRICS_DEF" "$METRICS_SDC" ${METRICS_SETTINGS:+"$METRICS_SETTINGS"}; do
     [ -r "$file" ] || { echo "FAIL metrics could not run: cannot read $file"; exit 1; }
 done
 dir=$METRICS_DIR
@@ -78,11 +78,19 @@ if [ -z "$cells_size" ] || [ "$cells_size" != "$def_size" ]; then
 fi
 
 # Check that every figure was printed
+# A variant's settings add a limit on the clk skew at the slow corner and
+# judge each SRAM against its type's window alone, so the mean is only shown.
 logs=("$dir/cells.log" "$dir/clock_slow.log" "$dir/clock_fast.log")
+patterns=("^(ok  |FAIL) metrics_hold_buffer_share " "^(ok  |FAIL) metrics_sram_clock_advance_slow_"
+          "^info metrics_sram_clock_advance_fast " "^info metrics_sram_clock_advance_fast_")
+if [ -n "${METRICS_SETTINGS:-}" ]; then
+    patterns+=("^(ok  |FAIL) metrics_clock_clk_slow " "^info metrics_clock_(clk_fast|hclk_slow|hclk_fast) "
+               "^info metrics_sram_clock_advance_slow ")
+else
+    patterns+=("^info metrics_clock_(clk|hclk)_(slow|fast) " "^(ok  |FAIL) metrics_sram_clock_advance_slow ")
+fi
 printed=0
-for pattern in "^(ok  |FAIL) metrics_hold_buffer_share " "^info metrics_clock_(clk|hclk)_(slow|fast) " \
-               "^(ok  |FAIL) metrics_sram_clock_advance_slow " "^(ok  |FAIL) metrics_sram_clock_advance_slow_" \
-               "^info metrics_sram_clock_advance_fast " "^info metrics_sram_clock_advance_fast_"; do
+for pattern in "${patterns[@]}"; do
     printed=$(( printed + $(cat "${logs[@]}" | grep -c -E "$pattern") ))
 done
 if [ "$printed" -ne 23 ]; then

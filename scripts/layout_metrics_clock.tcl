@@ -30,6 +30,38 @@ proc short_name {sram} {
 
 set views [file join [file dirname [info script]] .. flow signoff_views.tcl]
 
+# Read the SRAM advance windows and the clk skew limit of a variant
+# The settings are sourced in an interpreter of their own, so that they set
+# nothing in this session.
+proc read_limits {file} {
+  if {![file readable $file]} {
+    error "cannot read $file"
+  }
+  set settings [interp create]
+  set status [catch {
+    $settings eval [list source $file]
+    list [$settings eval {set sram_advance_windows}] [$settings eval {set clock_max_skew}]
+  } result]
+  interp delete $settings
+  if {$status} {
+    error "cannot take the limits from $file: $result"
+  }
+  lassign $result windows max_skew
+  if {[catch {dict size $windows}] || [dict size $windows] == 0} {
+    error "$file gives no SRAM advance windows: $windows"
+  }
+  dict for {master window} $windows {
+    if {[llength $window] != 2 || ![string is double -strict [lindex $window 0]]
+        || ![string is double -strict [lindex $window 1]] || [lindex $window 0] >= [lindex $window 1]} {
+      error "$file gives $master the window '$window', not two rising figures in ns"
+    }
+  }
+  if {![string is double -strict $max_skew] || $max_skew <= 0} {
+    error "$file gives clock_max_skew '$max_skew', not a figure in ns"
+  }
+  return [list $windows $max_skew]
+}
+
 proc measure {} {
   global env views
 
@@ -53,6 +85,18 @@ proc measure {} {
     }
   }
   set spef $env(METRICS_DIR)/$corner.spef
+
+  # Take a variant's limits, or revision A's
+  set windows {}
+  set max_skew {}
+  if {[info exists env(METRICS_SETTINGS)] && $env(METRICS_SETTINGS) ne ""} {
+    lassign [read_limits $env(METRICS_SETTINGS)] windows max_skew
+    set listed {}
+    dict for {master window} $windows {
+      lappend listed "$master [lindex $window 0] to [lindex $window 1] ns"
+    }
+    puts "metrics: limits from $env(METRICS_SETTINGS), clk skew at most $max_skew ns, SRAM clock advance [join $listed {, }]"
+  }
   foreach file [concat $libs $env(METRICS_DEF) $spef $env(METRICS_SDC)] {
     if {![file readable $file]} {
       error "cannot read $file"
@@ -135,8 +179,14 @@ proc measure {} {
     set all_mean($clock) [mean $arrivals]
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
-    puts [format "info metrics_clock_%s_%s %d registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
-      $clock $corner [llength $pins] $earliest $latest $all_mean($clock) [expr {$latest - $earliest}]]
+    set skew [expr {$latest - $earliest}]
+    set message [format "%d registers, insertion %.3f to %.3f ns, mean %.3f ns, skew %.3f ns" \
+      [llength $pins] $earliest $latest $all_mean($clock) $skew]
+    if {$clock eq "clk" && $corner eq "slow" && $max_skew ne ""} {
+      judge {$skew <= $max_skew} metrics_clock_${clock}_$corner "$message (at most $max_skew ns)"
+    } else {
+      puts "info metrics_clock_${clock}_$corner $message"
+    }
   }
 
   # Find the registers around each SRAM
@@ -200,8 +250,15 @@ proc measure {} {
     set advance [expr {$around_mean - $arrival}]
     set message [format "%s at %.3f ns, %.3f ns ahead of its %d registers" \
       [get_full_name $sram] $arrival $advance [llength $around($sram)]]
-    if {$corner eq "slow"} {
+    if {$corner eq "slow" && $windows eq ""} {
       judge {$advance >= 0.3 && $advance <= 0.5} $key "$message (0.3 to 0.5 ns)"
+    } elseif {$corner eq "slow"} {
+      set master [get_property $sram ref_name]
+      if {![dict exists $windows $master]} {
+        error "$env(METRICS_SETTINGS) gives no advance window for $master"
+      }
+      lassign [dict get $windows $master] low high
+      judge {$advance >= $low && $advance <= $high} $key "$message ($low to $high ns for $master)"
     } else {
       puts "info $key $message"
     }
@@ -212,7 +269,7 @@ proc measure {} {
     [expr {$all_mean(clk) - $sram_mean}] $corner]
   set advance [expr {$around_mean - $sram_mean}]
   set message [format "SRAM clock pins %.3f ns ahead of the registers around them on average" $advance]
-  if {$corner eq "slow"} {
+  if {$corner eq "slow" && $windows eq ""} {
     judge {$advance >= 0.3 && $advance <= 0.5} metrics_sram_clock_advance_$corner "$message (0.3 to 0.5 ns)"
   } else {
     puts "info metrics_sram_clock_advance_$corner $message"

@@ -35,17 +35,41 @@ foreach file [concat $bench $cell_models] {
 }
 file mkdir $work_dir
 
+# Read the defines
+set defines {}
+if {[info exists env(RTL_DEFINES)]} {
+  set defines [regexp -all -inline {\S+} $env(RTL_DEFINES)]
+}
+
 # Read the design's files
 if {$source eq "rtl"} {
   if {[catch {package require json} message]} {
     fail "no Tcl json package: $message"
   }
-  set handle [open $root/design.json]
-  set design [json::json2dict [read $handle]]
-  close $handle
-  set design_files {}
-  foreach file [dict get $design files] {
-    lappend design_files $root/$file
+  set design_file $root/design.json
+  if {[info exists env(DESIGN_FILE)] && $env(DESIGN_FILE) ne ""} {
+    set design_file [file normalize $env(DESIGN_FILE)]
+  }
+  if {[catch {
+    set handle [open $design_file]
+    set design [json::json2dict [read $handle]]
+    close $handle
+    set design_files {}
+    foreach file [dict get $design files] {
+      lappend design_files $root/$file
+    }
+    set design_defines {}
+    if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
+      set design_defines [dict get $design defines]
+    }
+  } message]} {
+    fail "cannot read the file list of $design_file: $message"
+  }
+
+  # Stop when RTL_DEFINES and the design file disagree, because the RTL
+  # would then be simulated as another part than the file describes
+  if {$defines ne $design_defines} {
+    fail "RTL_DEFINES gives '$defines', [file tail $design_file] gives '$design_defines'"
   }
 } else {
   set design_files [list [file normalize $source]]
@@ -60,6 +84,9 @@ foreach file $design_files {
   close $handle
 }
 puts "reset sim: $name from [llength $design_files] files"
+if {[llength $defines] > 0} {
+  puts "reset sim: defines [join $defines]"
+}
 
 # Find a model for every kit cell and SRAM
 set handle [open [lindex $cell_models 1]]
@@ -93,6 +120,9 @@ puts "reset sim: [dict size $cells] kit cell and SRAM types, each with a model"
 set list_file $work_dir/files.f
 set handle [open $list_file w]
 puts $handle "+define+FUNCTIONAL"
+foreach define $defines {
+  puts $handle "+define+$define"
+}
 puts $handle [join [concat $cell_models $sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams $design_files $bench] "\n"]
 close $handle
 
@@ -132,6 +162,10 @@ if {[regexp -line {^reset sim: (idle levels wrong.*)$} $output -> idle]} {
   fail $idle
 }
 if {$status} {
+  if {[regexp -nocase -line {^\s*error\M.*?(\S+\.s?v):(\d+)} $output -> source_file source_line]} {
+    set source_file [string map [list $root/ ""] $source_file]
+    fail "the simulator ended on an error after $seconds s, the first at $source_file:$source_line, see $log"
+  }
   fail "the simulator stopped after $seconds s: [lindex [split $message \n] 0]"
 }
 if {![regexp -line {^RESET SIM PASS$} $output]} {
