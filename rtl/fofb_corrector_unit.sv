@@ -24,7 +24,11 @@ module fofb_corrector_unit #(
 );
 
   localparam int CORRECTORS = 80;
+`ifdef FOFB_GRADE_125
+  localparam int STAGES     = 14;
+`else
   localparam int STAGES     = 11;
+`endif
 
   logic [1:0]          slot;
   logic                start;
@@ -101,6 +105,24 @@ module fofb_corrector_unit #(
   logic signed [17:0]  state_7;
 
   logic signed [17:0]  next_state;
+`ifdef FOFB_GRADE_125
+
+  logic [24:0]         filter_low_2b;
+  logic signed [26:0]  filter_high_2b;
+  logic [15:0]         clamp_2b;
+  logic [15:0]         limit_2b;
+  logic [15:0]         pole_2b;
+  logic signed [17:0]  state_2b;
+  logic signed [17:0]  previous_2b;
+
+  logic [25:0]         update_low_6b;
+  logic signed [27:0]  update_high_6b;
+  logic signed [17:0]  setpoint_6b;
+  logic signed [17:0]  state_6b;
+
+  logic signed [17:0]  next_state_8;
+  logic signed [17:0]  setpoint_8;
+`endif
 
   // Step the three SRAM slots
   always_ff @(posedge clk or negedge rst_n) begin
@@ -120,7 +142,11 @@ module fofb_corrector_unit #(
 
   assign setpoint_reserve = start;
   assign kick_take        = stage[3];
+`ifdef FOFB_GRADE_125
+  assign setpoint_push    = stage[9];
+`else
   assign setpoint_push    = stage[8];
+`endif
   assign state_owning     = |stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -150,7 +176,11 @@ module fofb_corrector_unit #(
       if (setpoint_push) begin
         push_index <= push_index + 7'd1;
       end
+`ifdef FOFB_GRADE_125
+      if (stage[STAGES-1]) begin
+`else
       if (stage[10]) begin
+`endif
         write_index <= write_index + 7'd1;
         if (write_index == 7'(CORRECTORS - 1)) begin
           updates_done <= 1'b1;
@@ -175,14 +205,22 @@ module fofb_corrector_unit #(
     end else if (stage[0]) begin
       state_valid   = 1'b1;
       state_address = {1'b1, read_index};
+`ifdef FOFB_GRADE_125
+    end else if (stage[STAGES-1]) begin
+`else
     end else if (stage[10]) begin
+`endif
       state_valid   = 1'b1;
       state_write   = 1'b1;
       state_address = {1'b1, write_index};
     end
   end
 
+`ifdef FOFB_GRADE_125
+  assign state_wdata = {14'b0, setpoint_8, 14'b0, next_state_8};
+`else
   assign state_wdata = {14'b0, setpoint_7, 14'b0, next_state};
+`endif
 
   // Delay the parameter word to the state word
   always_ff @(posedge clk) begin
@@ -223,6 +261,31 @@ module fofb_corrector_unit #(
     previous_2   <= previous_1;
   end
 
+`ifdef FOFB_GRADE_125
+  // Multiply by the inverse gain in two halves
+  // The difference is split at bit 9, and the products of its halves are added
+  // in the next stage, to the width of the full product.
+  always_ff @(posedge clk) begin
+    filter_low_2b  <= gain_2 * difference_2[8:0];
+    filter_high_2b <= $signed({1'b0, gain_2}) * $signed(difference_2[18:9]);
+    clamp_2b       <= clamp_2;
+    limit_2b       <= limit_2;
+    pole_2b        <= pole_2;
+    state_2b       <= state_2;
+    previous_2b    <= previous_2;
+  end
+
+  assign filter_full = 35'({filter_high_2b, 9'd0}) + 35'(filter_low_2b);
+
+  always_ff @(posedge clk) begin
+    filter_product_3 <= filter_full[34:11];
+    clamp_3          <= clamp_2b;
+    limit_3          <= limit_2b;
+    pole_3           <= pole_2b;
+    state_3          <= state_2b;
+    previous_3       <= previous_2b;
+  end
+`else
   // Multiply by the inverse gain
   assign filter_full = $signed({1'b0, gain_2}) * difference_2;
 
@@ -234,6 +297,7 @@ module fofb_corrector_unit #(
     state_3          <= state_2;
     previous_3       <= previous_2;
   end
+`endif
 
   // Round and clamp
   // The clamp lies inside the 18-bit range, so the saturation is left out.
@@ -279,6 +343,31 @@ module fofb_corrector_unit #(
     state_6    <= state_5;
   end
 
+`ifdef FOFB_GRADE_125
+  // Multiply by the weight in two halves, as the filter does
+  always_ff @(posedge clk) begin
+    update_low_6b  <= weight_6 * error_6[8:0];
+    update_high_6b <= $signed({1'b0, weight_6}) * $signed(error_6[18:9]);
+    setpoint_6b    <= setpoint_6;
+    state_6b       <= state_6;
+  end
+
+  assign update_full = 34'({update_high_6b, 9'd0}) + 34'(update_low_6b);
+
+  always_ff @(posedge clk) begin
+    update_product_7 <= update_full[33:15];
+    setpoint_7       <= setpoint_6b;
+    state_7          <= state_6b;
+  end
+
+  assign next_state = state_7 + update_product_7[18:1] + 18'(update_product_7[0]);
+
+  // Register the state word before its write
+  always_ff @(posedge clk) begin
+    next_state_8 <= next_state;
+    setpoint_8   <= setpoint_7;
+  end
+`else
   assign update_full = $signed({1'b0, weight_6}) * error_6;
 
   always_ff @(posedge clk) begin
@@ -288,5 +377,6 @@ module fofb_corrector_unit #(
   end
 
   assign next_state = state_7 + update_product_7[18:1] + 18'(update_product_7[0]);
+`endif
 
 endmodule

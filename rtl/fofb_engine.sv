@@ -93,6 +93,9 @@ module fofb_engine (
   logic        x_word_valid;
   logic [6:0]  x_word_index;
   logic        y_stored;
+`ifdef FOFB_GRADE_125
+  logic        sample_tick_pin;
+`endif
 
   // Orbit input and orbit SRAM
   logic        target_read;
@@ -111,6 +114,11 @@ module fofb_engine (
   logic        init_item_valid;
   logic [7:0]  init_item_number;
   logic        writeback_idle;
+`ifdef FOFB_GRADE_125
+  logic [8:0]  read_address;
+  logic        port_free;
+  logic        port_free_next;
+`endif
 
   // Sweeps
   logic        row_read;
@@ -264,7 +272,11 @@ module fofb_engine (
     .bad_word_count   (bad_word_count),
     .discard_count    (discard_count),
     .sample_cycles    (sample_cycles),
+`ifdef FOFB_GRADE_125
+    .sample_tick      (sample_tick_pin),
+`else
     .sample_tick      (sample_tick),
+`endif
     .taking_input     (taking_input),
     .input_complete   (input_complete),
     .word_bad         (word_bad),
@@ -300,11 +312,22 @@ module fofb_engine (
   );
 
   // Orbit input and orbit SRAM
+`ifdef FOFB_GRADE_125
+  // Register the tick at its pin, as the orbit input does the BPM stream
+  always_ff @(posedge clk) begin
+    sample_tick_pin <= sample_tick;
+  end
+
+`endif
   fofb_orbit_input u_orbit_input (
     .clk            (clk),
     .rst_n          (core_rst_n),
     .bpm_valid      (bpm_valid),
     .bpm_ready      (bpm_ready),
+`ifdef FOFB_GRADE_125
+    .port_free      (port_free),
+    .port_free_next (port_free_next),
+`endif
     .bpm_data       (bpm_data),
     .sample_start   (sample_start),
     .taking_input   (taking_input),
@@ -313,6 +336,9 @@ module fofb_engine (
     .word_discarded (word_discarded),
     .target_read    (target_read),
     .target_address (target_address),
+`ifdef FOFB_GRADE_125
+    .read_address   (read_address),
+`endif
     .target         (orbit_target),
     .x_word_valid   (x_word_valid),
     .x_word_index   (x_word_index),
@@ -332,9 +358,16 @@ module fofb_engine (
     .rst_n          (core_rst_n),
     .scan_en        (scan_en),
     .target_read    (target_read),
+`ifdef FOFB_GRADE_125
+    .target_address (read_address),
+    .target         (orbit_target),
+    .port_free      (port_free),
+    .port_free_next (port_free_next),
+`else
     .target_address (target_address),
     .target         (orbit_target),
     .bpm_ready      (bpm_ready),
+`endif
     .item_valid     (item_valid),
     .item_number    (item_number),
     .item_value     (item_value),

@@ -51,6 +51,7 @@ module fofb_matrix_array #(
     end
   end
 
+`ifndef FOFB_GRADE_125
   // Copy the operand into each lane row
   // The copy waits for the lanes to register their coefficients, one cycle
   // after the capture of the coefficient row, and halves the operand's fan-out.
@@ -63,6 +64,7 @@ module fofb_matrix_array #(
       end
     end
   end
+`endif
 
   // Carry valid, first and last with the operand
   always_ff @(posedge clk or negedge rst_n) begin
@@ -97,6 +99,18 @@ module fofb_matrix_array #(
     localparam int POSITION = lane % ROW_LANES;
 
     logic [47:0] slots;
+`ifdef FOFB_GRADE_125
+    logic signed [17:0] operand;
+
+    // Copy the operand into the lane
+    // Each lane takes its own copy in the cycle in which it registers its
+    // coefficient, so that its multiplier starts from a register in its band.
+    always_ff @(posedge clk) begin
+      if (taken_valid) begin
+        operand <= taken;
+      end
+    end
+`endif
 
     for (genvar phase = 0; phase < 3; phase++) begin : gen_phase
       localparam int INDEX = phase * ROW_LANES + POSITION;
@@ -117,7 +131,11 @@ module fofb_matrix_array #(
       .slots         (slots),
       .phase         (taken_phase),
       .select        (taken_valid),
+`ifdef FOFB_GRADE_125
+      .operand       (operand),
+`else
       .operand       (gen_row[ROW].operand),
+`endif
       .operand_valid (operand_valid),
       .operand_first (operand_first),
       .accumulator   (accumulators[lane*40 +: 40])

@@ -7,7 +7,12 @@ module fofb_orbit_arbiter (
   input  logic        target_read,
   input  logic [8:0]  target_address,
   output logic [23:0] target,
+`ifdef FOFB_GRADE_125
+  output logic        port_free,
+  output logic        port_free_next,
+`else
   output logic        bpm_ready,
+`endif
   input  logic        item_valid,
   input  logic [7:0]  item_number,
   input  logic [23:0] item_value,
@@ -27,6 +32,9 @@ module fofb_orbit_arbiter (
     HOST_START,
     HOST_WAIT,
     HOST_REFERENCE,
+`ifdef FOFB_GRADE_125
+    HOST_SUM,
+`endif
     HOST_TARGET,
     HOST_FINISH
   } host_step_t;
@@ -62,6 +70,9 @@ module fofb_orbit_arbiter (
   logic        capture_clock;
   logic [31:0] macro_rdata;
   logic [31:0] read_data;
+`ifdef FOFB_GRADE_125
+  logic [23:0] reference_target;
+`endif
 
   // Sequence host accesses
   assign reference_write = host_write & (host_word < 9'd144);
@@ -82,9 +93,18 @@ module fofb_orbit_arbiter (
       HOST_WAIT: begin
         host_next = (host_write & ~reference_write) ? HOST_IDLE : HOST_REFERENCE;
       end
+`ifdef FOFB_GRADE_125
+      HOST_REFERENCE: begin
+        host_next = reference_write ? HOST_SUM : HOST_TARGET;
+      end
+      HOST_SUM: begin
+        host_next = HOST_TARGET;
+      end
+`else
       HOST_REFERENCE: begin
         host_next = HOST_TARGET;
       end
+`endif
       HOST_TARGET: begin
         host_next = reference_write ? HOST_FINISH : HOST_IDLE;
       end
@@ -108,7 +128,12 @@ module fofb_orbit_arbiter (
     end
   end
 
+`ifdef FOFB_GRADE_125
+  assign port_free      = ~hold;
+  assign port_free_next = ~hold_next;
+`else
   assign bpm_ready  = rst_n & ~hold;
+`endif
   assign host_done  = ((host_step == HOST_WAIT) & host_write & ~reference_write)
                     | ((host_step == HOST_TARGET) & ~host_write)
                     | (host_step == HOST_FINISH);
@@ -152,7 +177,11 @@ module fofb_orbit_arbiter (
   end
 
   // Saturate reference plus prediction
+`ifdef FOFB_GRADE_125
+  assign target_addend = (host_step == HOST_SUM) ? host_wdata[23:0] : pending_value;
+`else
   assign target_addend = (host_step == HOST_TARGET) ? host_wdata[23:0] : pending_value;
+`endif
   assign target_sum    = 25'(signed'(read_data[23:0])) + 25'(signed'(target_addend));
 
   always_comb begin
@@ -165,6 +194,24 @@ module fofb_orbit_arbiter (
     end
   end
 
+`ifdef FOFB_GRADE_125
+  // Register the target of a reference write
+  // The prediction that the write read at its grant stands in read_data in
+  // the cycle after the reference write, so the sum is registered then and
+  // written one cycle later.
+  always_ff @(posedge clk) begin
+    if (host_step == HOST_SUM) begin
+      reference_target <= target_value;
+    end
+  end
+
+  // Check that a reference write runs alone
+  // A write-back of the same BPM between the prediction read and the target
+  // write would leave a target made from the old prediction.
+  reference_write_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    (host_step != HOST_IDLE) && reference_write |-> !item_take && writeback_idle);
+
+`endif
   // Select the port access
   always_comb begin
     port_enable  = 1'b1;
@@ -182,6 +229,9 @@ module fofb_orbit_arbiter (
     end else if ((host_step == HOST_TARGET) & reference_write) begin
       port_write   = 1'b1;
       port_address = host_word + 9'd288;
+`ifdef FOFB_GRADE_125
+      port_wdata   = {{8{reference_target[23]}}, reference_target};
+`endif
     end else if (read_reference) begin
       port_address = {1'b0, item_number};
     end else if (write_target) begin
