@@ -6,7 +6,9 @@ with eight SRAMs inside, a core clock ``clk`` at 9.708 ns and an AHB-Lite
 slave on ``hclk`` at 20 ns. It takes its supplies from TopMetal1 straps,
 uses no layer above TopMetal1, and leaves a keep-out in its north-east corner
 for you. The ports and their behaviour are described in the interface
-description, and the function in the specification.
+description, and the function in the specification. A second part, the
+125 MHz speed grade, takes the same place on the chip with a core clock of
+8.0 ns (see Speed grade at 125 MHz).
 
 Every figure here comes from one of two runs on the same layout:
 
@@ -608,8 +610,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each revision's views into
-``build/handoff/revision_a`` and ``build/handoff/revision_b`` and reads them
-back.
+``build/handoff/revision_a`` and ``build/handoff/revision_b``, and the speed
+grade's into ``build/handoff/revision_125``, and reads them back.
 
 .. list-table::
    :header-rows: 1
@@ -768,3 +770,99 @@ and carry no clock uncertainty, as neither revision's do. Its standalone SDC
 differ from revision A's only in the hold uncertainty and the maximum
 transition. Use revision B's views and 0.06 ns of hold uncertainty at the
 block's ports with a revision B part, even though the layout is the same.
+
+Speed grade at 125 MHz
+----------------------
+
+``fofb_engine_125`` is the same engine laid out anew for a core clock of
+8.0 ns (125 MHz). Its layout starts from revision A's floorplan, so it keeps
+revision A's outline, keep-out, pins, SRAM places and orientations and supply
+straps, while its cells, nets and clock tree are its own. It takes revision
+B's 0.06 ns of hold uncertainty and 0.9 ns maximum transition.
+
+The footprint is shared. The read-back of the hand-off views compares the
+grade's abstract LEF with revision A's and requires the same outline (SIZE)
+and, for every pin, the same name, direction, layer, shapes and places. The
+supply pins are the TopMetal1 straps, so the straps are compared too. One
+chip floorplan therefore takes either part, and the pin and supply tables
+above hold for both.
+
+What differs for the chip is the timing and the power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A (B)
+     - Speed grade
+   * - ``clk`` period, functional mode
+     - 9.708 ns (103 MHz)
+     - 8.0 ns (125 MHz)
+   * - ``hclk`` period, and both clocks in shift
+     - 20 ns, 40 ns
+     - 20 ns, 40 ns
+   * - Hold uncertainty, maximum transition
+     - 0.04 ns, 1.2 ns (B: 0.06 ns, 0.9 ns)
+     - 0.06 ns, 0.9 ns
+   * - ``scan_in[6:0]``, ``scan_out[6:0]`` budgets, functional mode
+     - 4.854 ns
+     - 4.0 ns (half the period)
+   * - Bound on ``rst_n``, ``hresetn`` and the two crossings
+     - 9.708 ns
+     - 8.0 ns
+   * - Other port budgets
+     - as in Port budgets
+     - the same values, counted from the grade's own mean clock arrival
+   * - Timing models
+     - ``build/handoff/revision_a`` (``revision_b``)
+     - ``build/handoff/revision_125``, timed at 8.0 ns
+   * - Power at the typical corner, bench workload
+     - 20.62 mW at 9.708 ns
+     - from the power check of the grade's own sign-off run
+   * - Constraints
+     - ``constraints/fofb_engine_func.sdc``, ``fofb_engine_shift.sdc``
+     - ``constraints/fofb_engine_125_func.sdc``, ``fofb_engine_125_shift.sdc``
+
+Each part's power is the figure that the power check of its own sign-off run
+gives at its own period, and the supply drop follows from it. Revision A's is
+that of the sign-off run above. The grade has not yet had a whole sign-off
+run, so its power, supply drop, insertion delays, SRAM clock advance and port
+slack are not given here, and the figures in the sections above are revision
+A's. Size your grid for the grade with the power of its own sign-off run.
+
+The grade's hand-off views are in ``build/handoff/revision_125`` and have
+the names of revision A's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - View
+   * - ``fofb_engine.gds``
+     - the grade's GDS
+   * - ``fofb_engine.lef``
+     - abstract, with revision A's outline and pins
+   * - ``fofb_engine.v``
+     - netlist without fill cells
+   * - ``fofb_engine_slow_1p08V_125C.spef``, ``fofb_engine_fast_1p32V_m40C.spef``
+     - parasitics at the slow and fast corners
+   * - ``fofb_engine_func.sdc``, ``fofb_engine_shift.sdc``
+     - standalone constraints of each mode
+   * - ``fofb_engine_<corner>.lib``
+     - functional timing models at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+       ``fast_1p32V_m40C``
+   * - ``fofb_engine_shift_<corner>.lib``
+     - scan shift timing models at the same corners
+
+Take every view of a grade part from this folder, and do not mix it with
+revision A's or B's. Note that the models of the two parts have the same
+library cell name, ``fofb_engine``, so a chip analysis reads one part's set
+only.
+
+The views are read back by the same checks as those of revision A, against
+the grade's own sign-off report. In the development run of the run record
+"Hand-off views of revisions A and B" (section on the speed grade), every
+item passed but one: the slow shift-mode model reads the hold slack of
+``bpm_ready`` 13.2 ps higher than flat timing, against a 10 ps limit, so
+``make handoff`` fails on it until that is resolved. In that check's flat
+timing the port has 2.23 ns of hold slack.

@@ -1,6 +1,7 @@
 # Hand-off views
 
-.PHONY: handoff handoff-a handoff-b handoff-views-a handoff-views-b handoff-check-a handoff-check-b test-handoff-check
+.PHONY: handoff handoff-a handoff-b handoff-125 handoff-views-a handoff-views-b handoff-views-125 handoff-check-a \
+        handoff-check-b handoff-check-125 handoff-inputs-125 test-handoff-check test-handoff-footprint
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -25,6 +26,14 @@ HANDOFF_LAYOUT_b = $(REVB_DIR)
 HANDOFF_SDC_b_func = $(REVB_FUNC_SDC)
 HANDOFF_SDC_b_shift = $(REVB_SHIFT_SDC)
 HANDOFF_REPORT_b ?= $(REVB_SIGNOFF_OUT)/report.json
+
+# The speed grade's folder is named here, apart from VARIANT, because make
+# handoff runs from the top, where BUILD is revision A's.
+GRADE_BUILD := build/grade_125
+HANDOFF_LAYOUT_125 = $(GRADE_BUILD)/pnr
+HANDOFF_SDC_125_func = constraints/$(TOP)_125_func.sdc
+HANDOFF_SDC_125_shift = constraints/$(TOP)_125_shift.sdc
+HANDOFF_REPORT_125 ?= $(GRADE_BUILD)/signoff_full/report.json
 
 HANDOFF_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -163,13 +172,33 @@ endef
 
 $(eval $(call handoff_revision,a))
 $(eval $(call handoff_revision,b))
+$(eval $(call handoff_revision,125))
 
 # The layout flow builds revision A's inputs
 $(HANDOFF_WORK)/revision_a/stamps/abstract.sha256: $(FINAL_DB)
 $(HANDOFF_WORK)/revision_a/stamps/spef.sha256: $(FINAL_DEF)
 $(HANDOFF_WORK)/revision_a/stamps/gds.sha256: $(FINAL_GDS)
 
-handoff: handoff-a handoff-b
+# The grade's layout comes from make VARIANT=125 gds, which this file does
+# not run, so a missing input stops its views at once.
+$(foreach stamp,abstract spef gds,$(HANDOFF_WORK)/revision_125/stamps/$(stamp).sha256): | handoff-inputs-125
+
+handoff-inputs-125:
+	@for file in $(addprefix $(HANDOFF_LAYOUT_125)/final.,odb def gds); do \
+	    test -s $$file || { echo "FAIL: $$file is missing, build the grade with make VARIANT=125 gds"; exit 1; }; done
+
+# Hold the grade's abstract to revision A's outline and pins
+HANDOFF_FOOTPRINT ?= $(HANDOFF_DIR)/revision_a/$(TOP).lef
+
+$(HANDOFF_WORK)/revision_125/stamps/footprint.sha256: $(HANDOFF_DIR)/revision_125/$(TOP).lef $(HANDOFF_FOOTPRINT) FORCE
+	$(call content_stamp,$(HANDOFF_DIR)/revision_125/$(TOP).lef $(HANDOFF_FOOTPRINT) scripts/check_handoff.tcl)
+
+$(HANDOFF_WORK)/revision_125/check/footprint.pass: $(HANDOFF_WORK)/revision_125/stamps/footprint.sha256
+	$(call handoff_check,125,footprint,CHECK_STEP=footprint HANDOFF_REFERENCE_LEF=$(HANDOFF_FOOTPRINT))
+
+handoff-check-125: $(HANDOFF_WORK)/revision_125/check/footprint.pass
+
+handoff: handoff-a handoff-b handoff-125
 
 # See the check fail on a model with one arc changed either way and on an SDC
 # with a shorter clock period
@@ -202,7 +231,7 @@ test-handoff-check: $(HANDOFF_WORK)/revision_a/check/flat_func_slow_1p08V_125C.p
 	$(call handoff_bad_model,shift,0.02,-0[.]01)
 	@echo "test: timing check on revision A's functional SDC with the clk period 0.1 ns shorter"
 	@rm -rf $(HANDOFF_BAD)/views && mkdir -p $(HANDOFF_BAD)/views
-	@for view in $(HANDOFF_VIEWS_a); do ln -s $(abspath $$view) $(HANDOFF_BAD)/views/; done
+	@for view in $(abspath $(HANDOFF_VIEWS_a)); do ln -s $$view $(HANDOFF_BAD)/views/; done
 	rm $(HANDOFF_BAD)/views/$(TOP)_func.sdc
 	sed -f tests/cases/handoff/shorter_period.sed $(HANDOFF_DIR)/revision_a/$(TOP)_func.sdc > $(HANDOFF_BAD)/views/$(TOP)_func.sdc
 	@grep -q "^create_clock -name clk -period 9.608000 " $(HANDOFF_BAD)/views/$(TOP)_func.sdc \
@@ -215,3 +244,30 @@ test-handoff-check: $(HANDOFF_WORK)/revision_a/check/flat_func_slow_1p08V_125C.p
 	@grep -q "^FAIL handoff_a_setup_slack_func_slow_1p08V_125C_ns .*difference -0[.]1" $(HANDOFF_BAD)/timing.log \
 	    || { tail -5 $(HANDOFF_BAD)/timing.log; echo "FAIL: the timing check failed for another reason"; exit 1; }
 	@echo "PASS: the timing check rejects a changed clock period"
+
+# See the footprint check fail on copies of the grade's abstract with clk
+# moved 10 um east and with the outline 0.48 um wider
+define handoff_bad_footprint
+	@if HANDOFF_REVISION=125 HANDOFF_DIR=$(HANDOFF_BAD)/footprint_$(1) HANDOFF_WORK=$(HANDOFF_BAD) \
+	    CHECK_STEP=footprint HANDOFF_REFERENCE_LEF=$(HANDOFF_FOOTPRINT) \
+	    timeout $(HANDOFF_TIMEOUT) $(HANDOFF_OPENROAD) scripts/check_handoff.tcl > $(HANDOFF_BAD)/footprint_$(1).log 2>&1; then \
+	    cat $(HANDOFF_BAD)/footprint_$(1).log; echo "FAIL: the footprint check passed $(2)"; exit 1; fi
+	@grep -E "^FAIL" $(HANDOFF_BAD)/footprint_$(1).log
+	@grep -q "^FAIL handoff_125_$(3)" $(HANDOFF_BAD)/footprint_$(1).log \
+	    || { tail -5 $(HANDOFF_BAD)/footprint_$(1).log; echo "FAIL: the footprint check failed for another reason"; exit 1; }
+	@if grep "^FAIL" $(HANDOFF_BAD)/footprint_$(1).log | grep -v "^FAIL handoff_125_$(3)"; then \
+	    echo "FAIL: the footprint check found more than $(2)"; exit 1; fi
+	@echo "PASS: the footprint check rejects $(2)"
+endef
+
+test-handoff-footprint: $(HANDOFF_DIR)/revision_125/$(TOP).lef $(HANDOFF_FOOTPRINT)
+	@rm -rf $(HANDOFF_BAD)/footprint_pin $(HANDOFF_BAD)/footprint_outline
+	@mkdir -p $(HANDOFF_BAD)/footprint_pin $(HANDOFF_BAD)/footprint_outline
+	@echo "test: footprint check on the grade's abstract with clk moved 10 um east"
+	tclsh tests/cases/handoff/move_pin.tcl $< $(HANDOFF_BAD)/footprint_pin/$(TOP).lef clk 10 0
+	$(call handoff_bad_footprint,pin,a moved pin,footprint_pins pin clk: )
+	@echo "test: footprint check on the grade's abstract with the outline 0.48 um wider"
+	sed -f tests/cases/handoff/wider_outline.sed $< > $(HANDOFF_BAD)/footprint_outline/$(TOP).lef
+	@grep -q "^  SIZE 2055.36 BY 1470.42 ;" $(HANDOFF_BAD)/footprint_outline/$(TOP).lef \
+	    || { echo "FAIL: the bad abstract has no wider outline"; exit 1; }
+	$(call handoff_bad_footprint,outline,a wider outline,footprint_size )

@@ -10,14 +10,16 @@ constraints. The figures of the first version came from ``make -j2
 handoff-a``, ``make -j2 -k handoff-b`` and ``make test-handoff-check`` on the
 working tree of that change. The shift-mode models and the model settings of
 release 1.0.1 (section "Timing models") were run with ``make -j2 handoff`` on
-the build of ``cd0f4e2`` with those changes, for both revisions. A figure from
-a session by hand says so.
+the build of ``cd0f4e2`` with those changes, for both revisions. The views
+of the 125 MHz speed grade came later, and their figures come from the
+development run in section "Speed grade at 125 MHz". A figure from a session
+by hand says so.
 
 Views
 -----
 
-Each folder ``build/handoff/revision_a`` and ``revision_b`` contains the
-files below. Sessions, logs and the check's own files go to
+Each folder ``build/handoff/revision_a``, ``revision_b`` and
+``revision_125`` contains the files below. Sessions, logs and the check's own files go to
 ``build/handoff_work``.
 
 .. list-table::
@@ -279,6 +281,181 @@ uncertainty. Setup agreed within 0.8 ps.
 Since revision B's sign-off runs have written ``build/signoff_revb``, the
 check has passed for revision B as well.
 
+Speed grade at 125 MHz
+----------------------
+
+The grade's views are written by the same rules as the revisions', into
+``build/handoff/revision_125``, from the layout in ``build/grade_125/pnr``,
+the constraints ``constraints/fofb_engine_125_func.sdc`` and
+``fofb_engine_125_shift.sdc``, and the report of the grade's sign-off run in
+``build/grade_125/signoff_full``. The build folder is named by
+``GRADE_BUILD`` and not by ``VARIANT``, because ``make handoff`` runs from the
+top, where ``BUILD`` is revision A's. ``make handoff-125`` runs the grade
+alone. ``make handoff`` does not build the grade's layout, so a missing
+``final.odb``, ``final.def`` or ``final.gds`` stops the grade at once with a
+pointer to ``make VARIANT=125 gds``.
+
+The grade's read-back has one more step, ``footprint``. It reads the grade's
+abstract and revision A's as text and requires the same SIZE and, for every
+pin, the same direction, use, layer and rectangles, in database units. The
+antenna figures of the pins are left out, since they belong to the routing
+inside, and a line that the reader does not know fails the step.
+
+Development run
+~~~~~~~~~~~~~~~
+
+The grade's layout was being closed during this work and had no sign-off run
+yet. The routed design of the grade's build at hand (``final.def`` sha256
+``450a0356...``, with its ``final.odb`` and ``final.v``) was copied out of
+``build/``, and its GDS was merged from that DEF with the project's KLayout
+script. A partial sign-off run judged the copy::
+
+    signoff run -j 4 signoff/fofb_engine_125.toml -D synth_dir=... -D layout_dir=... \
+        --only lock,design,parasitics,slack --out ...
+
+It ended SIGNOFF PARTIAL with the four checks passed (period 8 ns, worst setup
+0.12851 ns, worst hold 0.034998 ns) in 116 s. The command records in
+``report.json`` only the inputs that lie under the project's root, and the
+timing step looks there for the checksum of the DEF it reads. A first run with
+the copy's absolute path recorded no DEF, so the copy was given again through
+a path under the root (``build/../``), and that report carries it.
+
+The views and checks of all three parts then ran from empty work folders
+with::
+
+    make -j2 -k handoff GRADE_BUILD=<copy> HANDOFF_REPORT_125=<partial run>/report.json \
+        HANDOFF_DIR=<work>/handoff HANDOFF_WORK=<work>/handoff_work \
+        -o build/pnr/final.odb -o build/pnr/final.def -o build/pnr/final.gds
+
+The ``-o`` options keep make from looking at revision A's layout stages, so
+that nothing under ``build/`` was written. It took 6 min 29 s and failed on
+one item of the grade, below. A second run redid only that check (4.2 s).
+
+Results
+~~~~~~~
+
+Every view check passed. The GDS equals the layout's, both SPEF files equal
+the partial run's apart from the date line, and the abstract is 2,054.88 x
+1,470.42 um with its 190 pins on the layout's shapes and the keep-out open.
+Its obstructions cover 97.9% of the die on Metal1, 76.8% on Metal2, 76.4%
+on Metal3, 69.7% on Metal4, 35.4% on Metal5 and 96.0% on TopMetal1. The
+netlist holds 37,042 cells without fill (revision A's 36,550). The functional
+models hold 359 arc sets and the shift models 356, as revision A's. The
+footprint step gave::
+
+    PASS handoff_125_footprint_size 2054.880 x 1470.420 um, as .../revision_a/fofb_engine.lef
+    PASS handoff_125_footprint_pins 190 pins and 386 shapes, each on the layer and in the place of .../revision_a/fofb_engine.lef
+
+Worst slack of the hand-off views against the partial run, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup, hand-off
+     - Setup, sign-off
+     - Hold, hand-off
+     - Hold, sign-off
+   * - func, slow
+     - 0.1285
+     - 0.1285
+     - 0.2004
+     - 0.2004
+   * - func, typical
+     - 1.2844
+     - 1.2831
+     - 0.0983
+     - 0.0983
+   * - func, fast
+     - 1.8113
+     - 1.8127
+     - 0.0350
+     - 0.0350
+   * - shift, slow
+     - 6.3875
+     - 6.3875
+     - 0.2004
+     - 0.2004
+   * - shift, typical
+     - 7.0283
+     - 7.0283
+     - 0.0983
+     - 0.0983
+   * - shift, fast
+     - 7.4012
+     - 7.4012
+     - 0.0350
+     - 0.0350
+
+The largest difference is 1.4 ps (setup at the typical and fast corners),
+against 5 ps. The standalone SDC files count the port budgets from
+``u_ahb_slave.held_wdata[17]$_DFFE_PP_/CLK`` for ``hclk`` and
+``u_matrix_array.gen_lane[7].u_mac_lane.product[28]$_DFF_P_/CLK`` for
+``clk``. Largest differences of model from flat port slack, in ps, over 348
+port slacks a mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Largest
+     - Most optimistic
+   * - func, slow
+     - -1.9 (``scan_out[4]`` setup)
+     - +0.6 (``scan_in[2]`` hold)
+   * - func, typical
+     - -1.3 (``hsel`` setup)
+     - +0.8 (``bpm_ready`` setup)
+   * - func, fast
+     - -0.9 (``scan_out[7]`` setup)
+     - +0.5 (``scan_out[0]`` hold)
+   * - shift, slow
+     - +13.2 (``bpm_ready`` hold), over the limit
+     - +13.2
+   * - shift, typical
+     - +6.2 (``bpm_ready`` hold)
+     - +6.2
+   * - shift, fast
+     - +2.6 (``bpm_ready`` hold)
+     - +2.6
+
+The slow shift model therefore fails::
+
+    FAIL handoff_125_model_port_shift_slow_1p08V_125C bpm_ready hold slack: model 2.2460 ns, flat 2.2329 ns, difference +0.0132 ns (tolerance +0.010/-0.010)
+
+Optimistic ``bpm_ready`` hold in the shift models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The early path to ``bpm_ready`` in shift starts at
+``u_orbit_arbiter.hold$_DFF_PP0_`` (``sg13g2_sdfrbpq_2``), whose output net
+carries 62 fF and reaches ``_23649_/A`` (``sg13g2_nor2b_1``) with 0.224 ns of
+slew at the slow corner. The gate's other input, ``B_N``, comes from the core
+reset multiplexer, which ``test_mode`` turns to ``rst_n``, and the shift mode
+holds ``rst_n`` at 1. ``report_dcalc`` in sessions by hand, with the hand-off
+views in OpenSTA and with the router's own database, gave both timers the
+same ``A`` arc (104.8 ps, and 68.8 ps of slew at ``Y``). For the early slew at
+``_23649_/Y`` OpenSTA takes the fastest of both arcs, the held ``B_N`` one
+included (42.7 ps), while the router leaves the held input out and keeps the
+``A`` arc's 68.8 ps. The output buffer then takes 153.1 ps in the router's
+path against 139.9 ps in OpenSTA's, which is the whole difference of 13.2 ps.
+In the functional mode ``B_N`` is not held, and the models agree within 2 ps.
+
+The model, written by the router, is the optimistic side against sign-off's
+timer, so the finding stands and the tolerance was left as it is. The size
+of the difference follows the slew on the register's output net, which
+belongs to the grade's layout, still being closed. Revision A's shift models
+stay within 3.9 ps on every port.
+
+Revisions A and B after the change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With the grade added, ``make -j2 -k handoff-a handoff-b`` wrote both
+revisions' views anew into a work folder, from ``build/pnr``, ``build/revb``
+and their sign-off runs (with the same ``-o`` options). Every file equals its
+copy in ``build/handoff`` apart from the ``*DATE`` line of the two SPEF files
+and the date comment of the two SDC files, and the checks of both revisions
+passed. ``make test-handoff-check`` passed on those views too.
+
 Check on bad inputs
 -------------------
 
@@ -295,6 +472,26 @@ reason on three bad inputs:
   (``tests/cases/handoff/shorter_period.sed``), rejected with a setup slack
   of 1.4633 ns against sign-off's 1.5633 ns.
 
+That target linked the views for the third case through ``abspath`` of a
+shell variable, which made a wrong link whenever ``HANDOFF_DIR`` was an
+absolute path. It now takes ``abspath`` of the list of views, and in the
+work folder of revisions A and B above the third case failed for the right
+reason again.
+
+``make test-handoff-footprint`` does the same for the footprint step, on two
+copies of the grade's abstract:
+
+- ``clk`` moved 10 um east (``tests/cases/handoff/move_pin.tcl``), rejected
+  with that pin alone::
+
+      FAIL handoff_125_footprint_pins pin clk: 1 shapes, 1 not in the reference, first Metal4 (1683.660 0.000) (1683.860 0.720); 1 missing, first Metal4 (1673.660 0.000) (1673.860 0.720)
+
+- the outline 0.48 um wider (``tests/cases/handoff/wider_outline.sed``),
+  rejected with ``footprint_size`` alone (2,055.36 against 2,054.88 um).
+
+By hand, the step also failed on an abstract with a POLYGON in a pin, on a
+truncated abstract and on a missing reference.
+
 Run times
 ---------
 
@@ -304,7 +501,11 @@ each timing session of the check 10 to 12 s and each model comparison 1 s.
 A second run after touching the scripts redid nothing (1.8 s). The tests
 took 13 s. With the shift models, ``make -j2 handoff`` for both revisions
 took 3 min 40 s with every view redone, with 1 to 2 s for each model
-session and 0 to 1 s for each model comparison.
+session and 0 to 1 s for each model comparison. In the development run the
+grade's sessions took as long as the revisions': the abstract 1 s, extraction
+15 to 18 s, each SDC 28 to 40 s, each model 1 to 2 s, each timing and flat
+session of the check 10 to 16 s, the view check 6 to 8 s and the footprint
+step under 1 s.
 
 What is not checked
 -------------------
@@ -316,3 +517,11 @@ What is not checked
 - Revision B's views were written from an ECO round that changed nothing.
 - The GDS is the layout's own file, checked for equality and its header
   record only.
+- The grade's views were read back on a copy of a layout that is still being
+  closed, against a partial sign-off run (lock, design, parasitics and
+  slack). The grade's build has no ``final.gds`` and no
+  ``build/grade_125/signoff_full`` yet, so ``make handoff`` fails on the
+  grade until both are made.
+- The grade's slow shift model is 13.2 ps optimistic on ``bpm_ready`` hold.
+- Only the grade's abstract is compared with revision A's. Revision B's is
+  compared with its own layout.

@@ -206,6 +206,125 @@ proc signoff_figure {report key} {
   return $value
 }
 
+# Outline and pins of an abstract, read from its text
+# Each pin is kept as its direction, use and sorted shapes in database units.
+# Antenna figures are left out, since they belong to the routing inside, and
+# a line of the macro or of a pin that is not understood stops the check.
+proc lef_footprint {path} {
+  set units ""
+  set size ""
+  set pins {}
+  set state top
+  set number 0
+  foreach line [split [read_text $path] \n] {
+    incr number
+    set words [regexp -all -inline {\S+} $line]
+    set keyword [lindex $words 0]
+    if {$keyword eq "" || [string index $keyword 0] eq "#"} {
+      continue
+    }
+    switch $state {
+      top {
+        if {$keyword eq "DATABASE" && [lindex $words 1] eq "MICRONS"} {
+          set units [lindex $words 2]
+        } elseif {$keyword eq "MACRO"} {
+          if {$units eq ""} {
+            error "$path: line $number, a macro before the database units"
+          }
+          set state macro
+        }
+      }
+      macro {
+        switch -glob -- $keyword {
+          SIZE {
+            if {[llength $words] != 5 || [lindex $words 2] ne "BY"} {
+              error "$path: line $number, cannot read: $line"
+            }
+            set size [list [expr {round([lindex $words 1] * $units)}] [expr {round([lindex $words 3] * $units)}]]
+          }
+          PIN {
+            set pin [lindex $words 1]
+            if {[dict exists $pins $pin]} {
+              error "$path: line $number, pin $pin given twice"
+            }
+            dict set pins $pin {direction {} use {} shapes {}}
+            set state pin
+          }
+          OBS {
+            set state obstruction
+          }
+          END {
+            set state done
+          }
+          FOREIGN - CLASS - ORIGIN - SYMMETRY - SITE {}
+          default {
+            error "$path: line $number, cannot read: $line"
+          }
+        }
+      }
+      pin {
+        switch -glob -- $keyword {
+          DIRECTION {
+            dict set pins $pin direction [lindex $words 1]
+          }
+          USE {
+            dict set pins $pin use [lindex $words 1]
+          }
+          PORT {
+            set state port
+          }
+          END {
+            if {[lindex $words 1] ne $pin} {
+              error "$path: line $number, pin $pin ends as [lindex $words 1]"
+            }
+            set state macro
+          }
+          ANTENNA* - SHAPE {}
+          default {
+            error "$path: line $number, cannot read: $line"
+          }
+        }
+      }
+      port {
+        switch -- $keyword {
+          LAYER {
+            set layer [lindex $words 1]
+          }
+          RECT {
+            if {![info exists layer] || [llength $words] != 6} {
+              error "$path: line $number, cannot read: $line"
+            }
+            set box [lmap value [lrange $words 1 4] { expr {round($value * $units)} }]
+            dict with pins $pin {
+              lappend shapes [list $layer {*}$box]
+            }
+          }
+          END {
+            unset -nocomplain layer
+            set state pin
+          }
+          default {
+            error "$path: line $number, cannot read: $line"
+          }
+        }
+      }
+      obstruction {
+        if {$keyword eq "END"} {
+          set state macro
+        }
+      }
+      done {}
+    }
+  }
+  if {$state ne "done" || $size eq "" || [dict size $pins] == 0} {
+    error "$path: no complete macro with a size and pins"
+  }
+  dict for {pin values} $pins {
+    dict set pins $pin shapes [lsort -unique [dict get $values shapes]]
+  }
+  return [list units $units size $size pins $pins]
+}
+
 switch -glob $step {
   views {
     # Find every view
@@ -679,6 +798,84 @@ switch -glob $step {
         pass model_ports_$key [format "%d port slacks within +%.3f/-%.3f ns of flat timing, largest %+.4f ns (%s)" \
           $compared $model_optimism $model_pessimism $worst $worst_port]
       }
+    }
+    finish
+  }
+
+  footprint {
+    # Read both abstracts
+    set reference $::env(HANDOFF_REFERENCE_LEF)
+    need_file lef $handoff_dir/$design.lef
+    need_file reference_lef $reference
+    foreach {name path} [list ours $handoff_dir/$design.lef theirs $reference] {
+      if {[catch {lef_footprint $path} result]} {
+        fail footprint_read $result
+        finish
+      }
+      set $name $result
+    }
+    set units [dict get $ours units]
+    if {[dict get $theirs units] != $units} {
+      fail footprint_units "$design.lef has $units database units a micron, $reference [dict get $theirs units]"
+      finish
+    }
+
+    # Compare the outline
+    lassign [dict get $ours size] width height
+    lassign [dict get $theirs size] reference_width reference_height
+    set outline [format "%.3f x %.3f um" [expr {double($width) / $units}] [expr {double($height) / $units}]]
+    if {$width != $reference_width || $height != $reference_height} {
+      fail footprint_size [format "%s.lef is %s, %s %.3f x %.3f um" $design $outline $reference \
+        [expr {double($reference_width) / $units}] [expr {double($reference_height) / $units}]]
+    } else {
+      pass footprint_size "$outline, as $reference"
+    }
+
+    # Compare each pin
+    set our_pins [dict get $ours pins]
+    set their_pins [dict get $theirs pins]
+    set differ 0
+    foreach pin [lsort -dictionary [dict keys $their_pins]] {
+      if {![dict exists $our_pins $pin]} {
+        fail footprint_pins "pin $pin: missing from $design.lef"
+        incr differ
+        continue
+      }
+      set mine [dict get $our_pins $pin]
+      set other [dict get $their_pins $pin]
+      foreach field {direction use} {
+        if {[dict get $mine $field] ne [dict get $other $field]} {
+          fail footprint_pins "pin $pin: $field [dict get $mine $field], the reference's [dict get $other $field]"
+          incr differ
+        }
+      }
+      set extra [lmap shape [dict get $mine shapes] { if {$shape in [dict get $other shapes]} continue; set shape }]
+      set lacking [lmap shape [dict get $other shapes] { if {$shape in [dict get $mine shapes]} continue; set shape }]
+      if {[llength $extra] > 0 || [llength $lacking] > 0} {
+        set show {}
+        foreach {label shapes} [list "not in the reference" $extra "missing" $lacking] {
+          if {[llength $shapes] > 0} {
+            set first [lindex $shapes 0]
+            lappend show [format "%d %s, first %s (%.3f %.3f) (%.3f %.3f)" [llength $shapes] $label [lindex $first 0] \
+              {*}[lmap value [lrange $first 1 4] { expr {double($value) / $units} }]]
+          }
+        }
+        fail footprint_pins "pin $pin: [llength [dict get $mine shapes]] shapes, [join $show {; }]"
+        incr differ
+      }
+    }
+    foreach pin [lsort -dictionary [dict keys $our_pins]] {
+      if {![dict exists $their_pins $pin]} {
+        fail footprint_pins "pin $pin: not in $reference"
+        incr differ
+      }
+    }
+    if {$differ == 0} {
+      set shape_count 0
+      dict for {pin values} $our_pins {
+        incr shape_count [llength [dict get $values shapes]]
+      }
+      pass footprint_pins "[dict size $our_pins] pins and $shape_count shapes, each on the layer and in the place of $reference"
     }
     finish
   }
