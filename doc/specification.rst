@@ -601,3 +601,374 @@ stage kept 0.05 ns of hold in hand because its nominal extraction differed
 from sign-off's fast-corner parasitics by 12%. Revision B's ECO has no such
 gap, so it keeps 1 ps of hold slack and 1 ps of transition in hand (a
 transition target of 0.899 ns), ten times the largest difference measured.
+
+125 MHz speed grade
+-------------------
+
+The speed grade ``fofb_engine_125`` is the same engine at 8 lanes on an
+8.0 ns core clock (125 MHz), so that one sample of both planes fits the
+80 kHz sample rate. At the limit of 1,550 cycles a sample takes 12.4 us of
+the 12.5 us period. The grade is a new implementation of the same function,
+so it takes revision B's 0.06 ns of hold uncertainty and 0.9 ns of maximum
+transition. Revisions A and B stay as released.
+
+The grade's RTL differences are selected by the define ``FOFB_GRADE_125``,
+which only the grade's design file sets. Without the define the RTL is
+revision A's, and a rebuild of revision A must give a netlist and a routed
+DEF that are byte-identical to release 1.0.1.
+
+What the chip sees
+~~~~~~~~~~~~~~~~~~
+
+Either part takes the same place on the chip. The grade keeps revision A's
+ports, function and register map, the outline (2,054.88 x 1,470.42 um), the
+places, shapes and order of the pins, the keep-out, the places and
+orientations of the macros, and the supply straps. Its layout takes the
+ports, pins and outline from revision A's routed design, sign-off holds the
+die area to revision A's from both sides (3,021,536 to 3,021,537 um2), and
+the floorplan check holds each macro to revision A's place and orientation.
+The grade has hand-off views of its own, with an abstract whose pins and
+outline equal revision A's.
+
+The outline is therefore not computed from the grade's netlist as revision
+A's was. Every added flip-flop (``sg13g2_sdfrbpq_1``, 63.5 um2) raises the
+utilization at the floorplan, so 1,000 of them would take it from 51.9% to
+54.1% of the core less the keep-out. The changes that you can see at the
+ports and registers, all of them in cycles, are listed in the interface
+description.
+
+Targets
+~~~~~~~
+
+Every limit not named here is revision A's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Revision A
+     - Speed grade
+   * - ``clk`` period, functional mode
+     - 9.708 ns
+     - 8.0 ns
+   * - Hold uncertainty, both clocks and modes
+     - 0.04 ns
+     - 0.06 ns
+   * - Setup uncertainty, ``clk`` and ``hclk``
+     - 0.29 and 0.60 ns
+     - 0.29 and 0.60 ns
+   * - Maximum transition on every core net
+     - 1.2 ns
+     - 0.9 ns
+   * - Bound on the clock crossings and on ``rst_n`` and ``hresetn``
+     - 9.708 ns
+     - 8.0 ns
+   * - Sample, tick to idle
+     - 1,550 cycles
+     - 1,550 cycles and 12,500 ns
+   * - Last BPM word to last setpoint
+     - 850 cycles
+     - 850 cycles
+   * - Die area
+     - from the netlist, 3,021,537 um2
+     - revision A's, 3,021,536 to 3,021,537 um2
+   * - Cells of the synthesized netlist
+     - at most 62,000
+     - at most 62,000
+
+The shift mode runs both clocks at 40 ns, as in revision A. The port budgets
+are revision A's in nanoseconds, so they take a larger part of the shorter
+period. The static IR drop limit stays at 3% per rail.
+
+SRAM reads at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The SRAM read stays the tightest path that no RTL stage can shorten. A path
+from an SRAM's clock pin has 8.0 - 0.29 = 7.71 ns to its capture register,
+and the 5% late derate applies to the access itself. The figures below are
+read from the Liberty views that sign-off reads, at the slow corner, with
+0.064 ns of slew on the clock pin and 11 fF on ``A_DOUT``. Revision A's
+routed layout has 0.06 to 0.10 ns of slew on the SRAM clock pins and 5 to
+28 fF on ``A_DOUT``, which moves the access by at most 0.05 ns. The capture
+register is ``sg13g2_sdfrbpq_1``, with 0.33 to 0.35 ns of setup.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - ``A_CLK`` to ``A_DOUT`` (ns)
+     - Derated (ns)
+     - With setup (ns)
+     - Left of 7.71 ns
+   * - ``RM_IHPSG13_1P_1024x32_c2_bm_bist``
+     - coefficients, 6
+     - 7.30
+     - 7.67
+     - 8.00
+     - -0.29 ns
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - orbit
+     - 6.43
+     - 6.75
+     - 7.08
+     - 0.63 ns
+   * - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - state
+     - 5.21
+     - 5.47
+     - 5.80
+     - 1.91 ns
+
+A coefficient SRAM must therefore be clocked ahead of its capture registers
+by 0.29 ns, counted from the SRAM's late clock arrival to the register's
+early one. The orbit SRAM's access leaves 0.96 ns before the register's
+setup, too little for the adder and saturation of a reference write's target
+behind ``A_DOUT``. The grade registers the prediction first, and a reference
+write takes one cycle more (see "Memory arbitration in the grade"). The state
+SRAM needs no advance for its read.
+
+The macros' input setup is negative only on the address, data and bit mask.
+The enables have a positive setup, and all inputs have long hold times, which
+the advance shortens. At 0.08 ns of clock slew and 0.15 ns of data slew:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Setup, slow (ns)
+     - Hold, slow (ns)
+     - Setup, fast (ns)
+     - Hold, fast (ns)
+   * - ``A_ADDR``
+     - -0.53
+     - 0.78
+     - -0.12
+     - 0.28
+   * - ``A_DIN``, ``A_BM`` (1024x32, 512x32)
+     - -0.63
+     - 0.80
+     - -0.12
+     - 0.25
+   * - ``A_DIN``, ``A_BM`` (256x64)
+     - -0.72
+     - 0.94
+     - -0.16
+     - 0.30
+   * - ``A_WEN``, ``A_MEN``
+     - 0.51
+     - 0.31
+     - 0.26
+     - 0.12
+   * - ``A_REN``
+     - 0.19
+     - 0.34
+     - 0.14
+     - 0.13
+
+SRAM clock advance
+~~~~~~~~~~~~~~~~~~
+
+As in revision A, the advance of an SRAM is the mean clock arrival of the
+registers around it (those that launch the worst hold path into each input
+or capture a path from its clock pin) less the arrival at its clock pin, both
+at the slow corner and without derates.
+
+For a coefficient SRAM the lower end of the window adds up as follows:
+
+- 0.29 ns that the read needs at its capture register,
+- 0.10 ns for the 5% derates on about 2 ns of clock path below the point that
+  the SRAM and its capture register share,
+- 0.07 ns because a capture register can lie below the mean of the registers
+  around the SRAM (half the spread of the 64 capture registers of one
+  revision A macro, 0.03 to 0.13 ns),
+- 0.04 ns for up to 28 fF on ``A_DOUT``,
+- 0.09 ns for the difference between the flow's estimate and sign-off's
+  corners, the largest that revision A showed (coefficient SRAM 5, 0.412 ns
+  in the flow and 0.504 ns at sign-off).
+
+That is 0.59 ns, so the window starts at 0.6 ns. The paths into the SRAM
+lose the advance, but they bound it only far above this. Timed with the
+grade's constraints, revision A's routed layout leaves at least 4.96 ns on a
+register-to-SRAM path at 0.50 ns of advance, so those paths would take about
+5.4 ns, the enables' positive setup included. At the fast corner the
+capture registers see ``A_DOUT`` at least 1.78 ns after the SRAM's clock,
+far more than the advance there. The upper end comes from the tree's own
+variation instead. A window 0.3 ns wide is about twice the spread that
+revision A's tree gave around one target (0.337 to 0.504 ns), so a tree aimed
+at the middle places every SRAM inside it.
+
+The orbit and state SRAMs need no advance for their reads. Their window
+starts at revision A's 0.3 ns, which keeps their input hold repair at
+revision A's size. Revision A's layout meets hold into them at 0.06 ns of
+uncertainty with +0.030 ns at worst, into the state SRAM at 0.337 ns of
+advance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAMs
+     - Advance, slow corner
+     - Lower end set by
+   * - coefficient 0 to 5
+     - 0.6 to 0.9 ns
+     - the read
+   * - orbit
+     - 0.3 to 0.9 ns
+     - the input hold
+   * - state
+     - 0.3 to 0.9 ns
+     - the input hold
+
+One target of 0.75 ns lies inside all three windows. At the fast corner the
+advance is about 0.4 of the slow one (revision A 0.187 ns for 0.471 ns) and
+has no limit.
+
+Clock tree
+~~~~~~~~~~
+
+The ``clk`` tree is balanced to at most 0.30 ns of skew over the registers
+at the slow corner, and is timed at sign-off's corners. Revision A's tree had
+0.510 ns over 1.573 to 2.083 ns of insertion at the slow corner and 0.175 ns
+at the fast one, a ratio of 0.34. The limit comes from hold at the fast
+corner. When one ``sg13g2_sdfrbpq_1`` feeds another with no logic between,
+the early clock-to-output time (0.127 ns at 3 fF) and the negative hold
+(-0.10 ns) give 0.227 ns. The 0.06 ns of uncertainty and about 0.05 ns of
+derate on the 0.5 ns of clock path that the two do not share leave 0.117 ns
+for skew without a hold buffer. The grade adds about 1,000
+such register-to-register stages, and revision A's 0.175 ns would need a hold
+buffer on many of them. Revision A's ratio puts 0.30 ns at the slow corner at
+about 0.10 ns at the fast one. The fast corner's skew is reported but not
+bounded, because hold repair covers what exceeds 0.117 ns, and the hold
+buffers must stay under 8% of the cell area. The 0.30 ns take 3.75% of the
+period (revision A 5.3%). Insertion delay has no limit. Each SRAM lies in its
+advance window.
+
+Port paths at 8.0 ns
+~~~~~~~~~~~~~~~~~~~~
+
+The port budgets are revision A's and count from the mean clock arrival at
+the registers, as the integration guide describes. Inside the block, an
+input has the period less its budget and the setup uncertainty. The first
+register's setup (0.33 to 0.35 ns) and the derates on about 1.7 ns of clock
+(about 0.17 ns) come off that too. Revision A's slack is that of its routed
+layout timed with the grade's constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside (ns)
+     - Inside (ns)
+     - Revision A at 8.0 ns
+     - Speed grade
+   * - ``bpm_valid``, ``bpm_data``
+     - 4.9
+     - 2.81
+     - +0.073 ns
+     - registered at the pins
+   * - ``bpm_ready``
+     - 4.9
+     - 2.81
+     - +0.037 ns
+     - driven by a register
+   * - ``sample_tick``
+     - 3.4
+     - 4.31
+     - +0.578 ns
+     - registered at the pin
+   * - ``setpoint_ready``
+     - 3.9
+     - 3.81
+     - +0.945 ns
+     - as revision A
+   * - ``setpoint_valid``, ``setpoint_data``
+     - 3.9
+     - 3.81
+     - +2.629 ns
+     - as revision A, from registers
+   * - AHB inputs and outputs
+     - 9.0
+     - 10.4
+     - unchanged
+     - as revision A
+
+A BPM input has about 2.3 ns for its input buffer, wire and logic. Revision
+A spends 2.23 ns there (input buffer and index check), and ``bpm_ready``
+crosses the block from the core reset synchronizer, so both keep only a few
+tens of picoseconds at 8.0 ns and lose them to any change of placement or
+tree. In the grade the BPM word, its valid bit and ``sample_tick`` are
+registered at the pins before any logic, and ``bpm_ready`` comes from a
+register. A pin register needs only its input buffer and a short wire,
+about 0.3 to 0.5 ns, and the output path from a register about 0.7 ns, so
+each keeps about 2 ns in hand. A two-entry skid buffer behind the pin
+registers lets the engine still take one word a cycle. In the shift mode
+every port has half of the 40 ns period outside, as in revision A.
+
+RTL stages
+~~~~~~~~~~
+
+Every path of revision A with less than 1.708 ns in hand misses at 8.0 ns.
+Revision A's routed layout, timed with the grade's constraints, has a worst
+setup slack of -0.145 ns on five lane products and 244 endpoints within
+0.2 ns. The grade's stages are chosen from placed timing at 8.0 ns with scan
+flops, clock gates, OCV and uncertainty in:
+
+- the BPM word, its valid bit and ``sample_tick`` registered at the pins, and
+  ``bpm_ready`` from a register, with a two-entry skid buffer,
+- an operand register for each lane row, and the lane multiply split in two
+  stages if the product still misses. The accumulate stays a single-cycle
+  loop,
+- deeper stages in the corrector unit's filter, which still starts one
+  corrector every three cycles and reserves the state SRAM from each state
+  read to its write,
+- the orbit SRAM's prediction registered before the target adder of a
+  reference write.
+
+A multicycle path inside ``clk`` is allowed only with a proof or a
+testbench assertion. Each added stage costs one cycle at each sweep boundary
+that waits for a pipeline to empty. The cycle budget at 8.0 ns is measured
+by the testbench's workload run on the grade's design file, as for revision A.
+
+Memory arbitration in the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A reference write reads the prediction into a register and forms the target
+from it one cycle later, so it takes one cycle more than in revision A. It
+stays atomic. No write-back or initialization update starts while it runs,
+and an RTL assertion checks that. Otherwise a write-back of the same BPM
+could write the new prediction inside the longer access, the host's target
+would then be formed with the old one, and the next sample's residual for
+that BPM would disagree with the model.
+
+Flow
+~~~~
+
+The grade's flow differs from revision A's in these points:
+
+- Repair and timing use the cell and SRAM views that sign-off reads, at
+  sign-off's corners.
+- Hold is repaired at 0.06 ns of uncertainty, with hold buffers under 8% of
+  the cell area.
+- The ``clk`` tree is balanced to 0.30 ns of skew at the slow corner, with
+  each SRAM in its advance window.
+- The floorplan scripts are reused with the grade's settings. Outline, pins,
+  macros and power grid are revision A's.
+- The static IR drop is checked on the placed grade before routing.
+
+The static IR drop was 0.157% in revision A and grows about in proportion to
+the current, so the grid is reused. The grade's power is taken from
+sign-off's power check on the workload at 8.0 ns, not scaled from revision
+A's 20.6 mW. The SRAM reads alone are large. Each coefficient SRAM reads 960
+rows a sample at 48.27 pJ (typical corner), so the six take 0.278 uJ a
+sample, 22.2 mW at 80 kHz. Compare the check's figure for the macros with
+this, because revision A's whole sign-off run gave 0.42 mW for all eight
+macros, while the 69,120 coefficient reads of its workload window (twelve
+samples in 1.272 ms) come to 2.6 mW at that energy.
+
+The timing figures of this section come from the Liberty tables and from
+OpenSTA in OpenROAD on revision A's routed layout in the project's build,
+the layout that the build's whole sign-off run checked, with that run's
+parasitics at the slow and fast corners and the grade's functional
+constraints. The cell figures come from the platform's standard-cell Liberty
+and LEF, and the power figures of revision A from that sign-off run.

@@ -22,8 +22,43 @@ detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal
 set_thread_count 4
 check_antennas -report_file $report_dir/route_antennas.rpt
 
-# Stop on violations that the router left
+# Reroute the nets of the violations that the router left
+# Where the settings allow rounds, each round takes the wires of the nets that
+# a violation names off and routes them again from their global routes.
+proc violation_nets {report} {
+  set handle [open $report]
+  set names [regexp -all -inline -line {net:(\S+)} [read $handle]]
+  close $handle
+  set nets {}
+  foreach {match name} $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 set violations [router_violations $report_dir/route_drc.rpt]
+if {[info exists route_repair_rounds]} {
+  for {set round 1} {$round <= $route_repair_rounds && $violations > 0} {incr round} {
+    set nets [violation_nets $report_dir/route_drc.rpt]
+    puts "route: round $round, rerouting [llength $nets] nets of $violations violations"
+    global_route -start_incremental
+    foreach net $nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    global_route -end_incremental
+    set_thread_count 8
+    detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
+      -verbose 1
+    set_thread_count 4
+    set violations [router_violations $report_dir/route_drc.rpt]
+  }
+  check_antennas -report_file $report_dir/route_antennas.rpt
+}
+
+# Stop on violations that the router left
 puts "route: $violations violations left"
 if {$violations > 0} {
   error "route: detailed routing left $violations violations, see $report_dir/route_drc.rpt"
