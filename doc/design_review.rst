@@ -11,6 +11,8 @@ C1 to C6 from a second review of the plan and the requirements. Findings R12
 to R14 come from a review of the change from 12 to 8 lanes in the plan, and
 findings L1 to L7 from a review of the specification as changed for 8 lanes,
 made by reading it against the requirements before the RTL was changed.
+Findings R15 to R19 come from a review of the plan for the 125 MHz speed
+grade, made before the grade's RTL was written.
 
 Every bench run named here passes on the current RTL. A covering run that
 has not yet been made is marked open.
@@ -239,3 +241,59 @@ has not yet been made is marked open.
      - The specification states that 8 is the only lane count that the
        design supports.
      - none; a statement of scope
+   * - R15
+     - At 8.0 ns the orbit SRAM's derated read (6.75 ns) leaves about 1.0 ns,
+       too little for the target adder behind ``A_DOUT``, so a reference
+       write takes one cycle more. If the write-back of the same BPM started
+       inside the longer access, it would write the new prediction, the
+       host's target would then be formed with the old one, and the next
+       sample's residual for that BPM would disagree with the model.
+     - high
+     - The longer reference write stays atomic. No write-back or
+       initialization update starts during it, and an RTL assertion checks
+       that.
+     - open: bench run ``test=races`` with AHB reference writes while samples
+       run, on the grade's RTL and netlists at 8.0 ns, and the assertion in
+       every run
+   * - R16
+     - The plan set the grade's RTL through top parameters from its design
+       file. A design file carries no parameters and the testbench overrides
+       none, so the bench, coverage, mutants and RTL equivalence would all
+       have checked revision A's logic.
+     - high
+     - The grade's RTL is selected by the define ``FOFB_GRADE_125``, which
+       only its design file sets. Revision A's netlist and routed DEF stay
+       byte-identical to the release.
+     - open: sign-off ``bench``, ``coverage``, ``mutants``, ``rtl`` and
+       ``equiv`` of the grade on its own design file, and a rebuild of
+       revision A compared byte for byte with release 1.0.1
+   * - R17
+     - The grade's power was scaled from revision A's 20.6 mW to about
+       25 mW. The coefficient SRAMs' reads alone (6 x 960 reads of 48.27 pJ
+       a sample) take 22.2 mW at 80 kHz, and revision A's figure holds only
+       0.42 mW for its eight SRAMs.
+     - medium
+     - Power comes from sign-off's power check on the workload at 8.0 ns,
+       read against the SRAM reads' own figure. The static IR drop is
+       checked on the placed grade before routing.
+     - open: early sign-off run of the grade with its IR drop, and sign-off
+       ``power`` and ``ir`` of the grade
+   * - R18
+     - The limits bounded the die area from above only, so a smaller die, or
+       revision A's die with its pins moved 50 um, would have passed.
+     - medium
+     - The die-area goal is bounded from both sides. The grade's
+       configuration has a frozen table that starts from revision A's routed
+       DEF and keeps the ports, pins, pin order and outline, and the
+       floorplan check holds the macro places and orientations to revision
+       A's.
+     - open: sign-off ``frozen`` and ``goals`` of the grade, and the
+       floorplan check on a bad input with one macro moved
+   * - R19
+     - The cell-count bar allowed 1.5 times the cells setting, so a netlist
+       of 93,000 cells passed.
+     - low
+     - Both limits files set ``size_ratio = 1.0``, so the synthesized netlist
+       may have at most 62,000 cells.
+     - sign-off ``size`` of every configuration. Revision A's and revision
+       B's pass on commit ``458fdfc``, and the grade's is open.

@@ -339,3 +339,52 @@ Where requests meet
      - not answered; the bus is in reset
    * - ``rst_n`` or ``hresetn`` while an access is in flight
      - the access may or may not be performed
+
+125 MHz speed grade
+-------------------
+
+The speed grade ``fofb_engine_125`` has revision A's ports, pins, address
+map, coefficient layout and registers, and computes the same setpoints from
+the same words. Only ``clk`` and the timing of a few events in ``clk``
+cycles differ, as listed below. The stream protocols, the register reset
+values and the rules for unexpected, discarded and abandoned words are those
+of revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Revision A
+     - Speed grade
+   * - ``clk`` period
+     - 9.708 ns
+     - 8.0 ns
+   * - First cycle with ``bpm_ready`` high after the core reset
+     - as soon as the core reset synchronizer releases the engine
+     - later, because ``bpm_ready`` comes from a register
+   * - BPM word at the pins to its first use
+     - taken straight into the orbit input
+     - one more cycle, in the pin register
+   * - ``sample_tick`` at the pin to the start of a sample
+     - taken straight into the sequencer
+     - one more cycle, in the pin register
+   * - AHB reference write, granted to done
+     - four ``clk`` cycles, ``bpm_ready`` low in the first, third and fourth
+     - one cycle more, atomic as in revision A
+   * - Last BPM word to last setpoint
+     - 621 cycles in the testbench's workload run of release 1.0.1
+     - more, by the stages that the grade adds
+   * - ``SAMPLE_CYCLES`` after a sample
+     - 1,523 in the testbench's workload run of release 1.0.1
+     - more, by the stages that the grade adds, within 1,550
+
+A reference write still writes the reference and its target atomically
+between write-back groups. No write-back or initialization update starts
+while it runs, so the target always holds the prediction that the engine
+wrote last. A source that sends one word a cycle meets ``bpm_ready`` low
+in the cycles in which the write holds the orbit SRAM from the orbit input,
+as in revision A.
+
+Values of ``SAMPLE_CYCLES`` and the latency are counted in ``clk`` cycles at
+8.0 ns. A sample of 1,550 cycles takes 12.4 us, within the 12.5 us of an
+80 kHz sample rate.
