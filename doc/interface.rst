@@ -348,7 +348,8 @@ map, coefficient layout and registers, and computes the same setpoints from
 the same words. Only ``clk`` and the timing of a few events in ``clk``
 cycles differ, as listed below. The stream protocols, the register reset
 values and the rules for unexpected, discarded and abandoned words are those
-of revision A.
+of revision A. The counts are from the testbench's workload run on the
+grade's design file at commit ``866ecce``.
 
 .. list-table::
    :header-rows: 1
@@ -360,30 +361,47 @@ of revision A.
      - 9.708 ns
      - 8.0 ns
    * - First cycle with ``bpm_ready`` high after the core reset
-     - as soon as the core reset synchronizer releases the engine
-     - later, because ``bpm_ready`` comes from a register
-   * - BPM word at the pins to its first use
-     - taken straight into the orbit input
-     - one more cycle, in the pin register
+     - the first cycle in which the core reset synchronizer releases the
+       engine
+     - the second such cycle, because ``bpm_ready`` comes from a register
+   * - BPM word taken at the pins to its first use
+     - judged in the cycle in which it is taken
+     - one cycle more, in the pin register
    * - ``sample_tick`` at the pin to the start of a sample
-     - taken straight into the sequencer
-     - one more cycle, in the pin register
+     - the sample starts in the tick's cycle
+     - one cycle more, in the pin register
    * - AHB reference write, granted to done
      - four ``clk`` cycles, ``bpm_ready`` low in the first, third and fourth
-     - one cycle more, atomic as in revision A
+     - five ``clk`` cycles, ``bpm_ready`` low only while target reads wait,
+       as described below
    * - Last BPM word to last setpoint
      - 621 cycles in the testbench's workload run of release 1.0.1
-     - more, by the stages that the grade adds
+     - 623 cycles
    * - ``SAMPLE_CYCLES`` after a sample
      - 1,523 in the testbench's workload run of release 1.0.1
-     - more, by the stages that the grade adds, within 1,550
+     - 1,526 (12,208 ns), counted from the cycle after the tick
+
+The pin registers take the BPM stream and ``sample_tick`` side by side, so a
+word taken in the cycle of a tick is still judged by the state before the
+tick, as in revision A. The testbench's stream run checks each such case.
+``SAMPLE_CYCLES`` starts at the registered tick, so in the grade it counts
+from the cycle after the tick's cycle at the pin.
 
 A reference write still writes the reference and its target atomically
 between write-back groups. No write-back or initialization update starts
 while it runs, so the target always holds the prediction that the engine
-wrote last. A source that sends one word a cycle meets ``bpm_ready`` low
-in the cycles in which the write holds the orbit SRAM from the orbit input,
-as in revision A.
+wrote last. The write holds the orbit SRAM in its first, third and fifth
+cycles, but these cycles no longer drop ``bpm_ready`` by themselves. The
+target read of an expected word waits in a two-entry queue while the host
+holds the SRAM, and ``bpm_ready`` is low only in a cycle in which a word
+offered could find two reads waiting. A source that sends one word a cycle
+during a sample's input therefore sees ``bpm_ready`` low in the third and
+fifth cycles of a reference write that finds the queue empty. If a read is
+still waiting from an earlier host access in the same unbroken stream,
+``bpm_ready`` is low in every cycle in which the write or any other access
+holds the SRAM. While no sample takes input, ``bpm_ready`` stays high through
+host accesses. It is never low two cycles in a row, and is low while the
+core is in reset.
 
 Values of ``SAMPLE_CYCLES`` and the latency are counted in ``clk`` cycles at
 8.0 ns. A sample of 1,550 cycles takes 12.4 us, within the 12.5 us of an

@@ -723,10 +723,10 @@ register is ``sg13g2_sdfrbpq_1``, with 0.33 to 0.35 ns of setup.
 A coefficient SRAM must therefore be clocked ahead of its capture registers
 by 0.29 ns, counted from the SRAM's late clock arrival to the register's
 early one. The orbit SRAM's access leaves 0.96 ns before the register's
-setup, too little for the adder and saturation of a reference write's target
-behind ``A_DOUT``. The grade registers the prediction first, and a reference
-write takes one cycle more (see "Memory arbitration in the grade"). The state
-SRAM needs no advance for its read.
+setup. As in revision A, its output is captured at the pin edge with no
+logic between, and the target adder of a reference write starts from that
+capture register, not from ``A_DOUT``. The state SRAM needs no advance for
+its read.
 
 The macros' input setup is negative only on the address, data and bit mask.
 The enables have a positive setup, and all inputs have long hold times, which
@@ -901,9 +901,10 @@ tree. In the grade the BPM word, its valid bit and ``sample_tick`` are
 registered at the pins before any logic, and ``bpm_ready`` comes from a
 register. A pin register needs only its input buffer and a short wire,
 about 0.3 to 0.5 ns, and the output path from a register about 0.7 ns, so
-each keeps about 2 ns in hand. A two-entry skid buffer behind the pin
-registers lets the engine still take one word a cycle. In the shift mode
-every port has half of the 40 ns period outside, as in revision A.
+each keeps about 2 ns in hand. A two-entry queue of target reads behind the
+pin registers lets the engine still take one word a cycle (see "RTL
+stages"). In the shift mode every port has half of the 40 ns period outside,
+as in revision A.
 
 RTL stages
 ~~~~~~~~~~
@@ -911,35 +912,156 @@ RTL stages
 Every path of revision A with less than 1.708 ns in hand misses at 8.0 ns.
 Revision A's routed layout, timed with the grade's constraints, has a worst
 setup slack of -0.145 ns on five lane products and 244 endpoints within
-0.2 ns. The grade's stages are chosen from placed timing at 8.0 ns with scan
-flops, clock gates, OCV and uncertainty in:
+0.2 ns. The grade's stages were chosen from placed timing at 8.0 ns with scan
+flops, clock gates, OCV and uncertainty in. A multicycle path inside ``clk``
+is allowed only with a proof or a testbench assertion, and the grade has none.
+The register counts below come from the synthesis runs of the record "RTL
+stages of the 125 MHz grade".
 
-- the BPM word, its valid bit and ``sample_tick`` registered at the pins, and
-  ``bpm_ready`` from a register, with a two-entry skid buffer,
-- an operand register for each lane row, and the lane multiply split in two
-  stages if the product still misses. The accumulate stays a single-cycle
-  loop,
-- deeper stages in the corrector unit's filter, which still starts one
-  corrector every three cycles and reserves the state SRAM from each state
-  read to its write,
-- the orbit SRAM's prediction registered before the target adder of a
-  reference write.
+.. list-table::
+   :header-rows: 1
 
-A multicycle path inside ``clk`` is allowed only with a proof or a
-testbench assertion. Each added stage costs one cycle at each sweep boundary
-that waits for a pipeline to empty. The cycle budget at 8.0 ns is measured
-by the testbench's workload run on the grade's design file, as for revision A.
+   * - Stage
+     - Registers added
+     - Cycles a sample
+     - Cycles of latency
+   * - pin registers and read queue
+     - 122
+     - 0
+     - 1
+   * - operand copy in each lane
+     - 108
+     - 0
+     - 0
+   * - corrector unit
+     - 243
+     - 3
+     - 1
+   * - reference write
+     - 24
+     - 0
+     - 0
+
+In the first stage ``bpm_valid``, ``bpm_data`` and ``sample_tick`` are
+registered at the pins, and ``bpm_ready`` becomes a register of the orbit
+input with an asynchronous reset on the core reset. A word is judged (plane
+and index, bad or discarded) as it leaves its pin register, together with a
+tick taken in the same cycle, so ticks and words keep the order in which they
+were taken. Only the target read of an expected word can wait. While the host
+holds the orbit SRAM, the read goes into a two-entry queue, which gives up one
+read in each free cycle. A buffer of raw words was not used because a tick
+could then overtake the words held in it and change the abandon and overrun
+results. The rule for ``bpm_ready`` is given under "Memory arbitration in the
+grade", and the assertion ``queue_bound`` checks that the queue never
+overflows. A word or tick reaches the engine one cycle after it is taken at
+the pins. ``SAMPLE_CYCLES`` counts from the registered tick, so a sample keeps
+its count.
+
+In the matrix array, the two row copies of the operand are replaced by one
+copy in each lane (``gen_lane[N].operand``), loaded in the same cycle from
+the operand register, so that each multiplier starts from a register in its
+own placement band. The lane multiply was not split, because with the
+copies in, the lanes placed at +0.75 ns (stage 2 of "RTL stages of the
+125 MHz grade"). The accumulate stays a single-cycle loop.
+
+In the corrector unit, the multiply by the inverse gain and the state update's
+multiply by the weight are each split at bit 9 of their signed operand into
+two partial products, which the next stage adds at the width of the full
+product. The new state word is registered before its write. The pipeline grows
+from 11 to 14 stages. The setpoint is pushed at stage 9 instead of 8, and the
+state is written at stage 13 instead of 10. The unit still starts one
+corrector every three cycles and owns the state SRAM from each state read to
+its write. The added depth must be a multiple of three, so that the state
+write keeps its slot of the three. Only one of the three stages can go before
+the push. A corrector reserves its setpoint entry at its start, and with four
+entries a push at stage 10 would hold each reservation long enough to delay
+every fourth start by one slot. The last state write, and with it the model
+sweep, comes three cycles later, and the last setpoint one cycle later.
+
+For a reference write, a new step registers ``sat24(reference + prediction)``
+(``reference_target``) between the reference write and the target write, and
+the target is written from that register. The write takes one cycle more, as
+described under "Memory arbitration in the grade", and a sample takes none. In
+placement the step gained no slack, because the prediction is already captured
+at the orbit SRAM's pin edge as in revision A.
+
+With one BPM word a cycle and ``setpoint_ready`` held high, the phases of a
+sample at 8.0 ns are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles
+   * - tick to the first word
+     - 2
+   * - x input and controller pass 0
+     - 72
+   * - passes 1 to 4, y input in parallel
+     - 288
+   * - passes 5 to 9
+     - 360
+   * - pipeline from word to accumulator
+     - 7
+   * - last corrector updates, 8 correctors
+     - about 42
+   * - model sweep, 18 passes of 40, and its pipeline
+     - 727
+   * - last write-back, 8 BPMs
+     - about 33
+
+Only the last corrector updates take longer than in revision A, by the three
+stages of the corrector unit. The phases count from the registered tick, as
+``SAMPLE_CYCLES`` does, so the tick's pin register comes one cycle before the
+first phase. The testbench's workload run on the grade's design file at commit
+``866ecce`` gave 1,526 cycles from tick to idle (12,208 ns, limits 1,550
+cycles and 12,500 ns) and 623 cycles from the last BPM word to the last
+setpoint (limit 850), against 1,523 and 621 in revision A's workload run of
+release 1.0.1. The latency is taken at the ports, so it includes the word's
+pin register and the later push.
 
 Memory arbitration in the grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A reference write reads the prediction into a register and forms the target
-from it one cycle later, so it takes one cycle more than in revision A. It
-stays atomic. No write-back or initialization update starts while it runs,
-and an RTL assertion checks that. Otherwise a write-back of the same BPM
-could write the new prediction inside the longer access, the host's target
-would then be formed with the old one, and the next sample's residual for
-that BPM would disagree with the model.
+A reference write takes five cycles from its grant to done instead of four. It
+reads the prediction in the first cycle, writes the reference in the third,
+registers the target in the fourth and writes it in the fifth, so it holds the
+orbit SRAM in the first, third and fifth cycles. A granted write still
+completes one cycle after its grant and a read three cycles after it, and both
+hold the SRAM in their first cycle only. The reference write stays atomic. No
+write-back or initialization item is taken while it runs, and the assertion
+``reference_write_alone`` checks that none is taken and none is in flight.
+Otherwise a write-back of the same BPM could write the new prediction inside
+the longer access, the host's target would then be formed with the old one,
+and the next sample's residual for that BPM would disagree with the model.
+
+The host's cycles no longer hold BPM words off. An expected word's target read
+goes into the read queue if the host holds the SRAM in the cycle in which the
+word is judged, or if reads are already waiting. ``bpm_ready`` is low in a
+cycle only if a word offered in that cycle could find two reads waiting when
+it is judged, one cycle later. The orbit arbiter tells the orbit input one
+cycle ahead whether the host will hold the SRAM (``port_free_next``), so that
+the rule can drive a register. A word is judged only when at most one read is
+waiting, so the queue cannot overflow. The host never holds the SRAM two
+cycles in a row, so ``bpm_ready`` is never low two cycles in a row.
+
+With one word a cycle, a reference write that finds the queue empty drops
+``bpm_ready`` in its third and fifth cycles. After a host access the queue
+keeps one read until the stream leaves a cycle without an expected word, and
+another host access in that time drops ``bpm_ready`` in every cycle in which
+it holds the SRAM. Words that come while no sample takes input need no read,
+so ``bpm_ready`` stays high through host accesses then. A new sample and a
+core reset empty the queue.
+
+The testbench covers the rule for ``bpm_ready`` only lightly. Its backpressure
+run is the only one that fills the queue, and that run, like every other,
+still passes when the orbit input holds ``bpm_ready`` high out of reset (a
+copy of the RTL at commit ``866ecce``), without firing ``queue_bound``. The
+locked testbench is not changed for the grade, so this remains a known
+weakness.
+
+The longest waits are those of revision A, except on the state SRAM, where the
+last corrector updates take three cycles more.
 
 Flow
 ~~~~
