@@ -19,7 +19,7 @@ set proofs {
     engine {smtbmc yices}
     depth 3
     share {}
-    bad {rtl/fofb_orbit_input.sv 62 {taking_input   <= ~expected_plane;} {taking_input   <= 1'b1;}}
+    bad {rtl/fofb_orbit_input.sv 167 {taking_input   <= ~expected_plane;} {taking_input   <= 1'b1;}}
   }
   95 {
     checks {check_95.sv sequence_facts.sv}
