@@ -349,7 +349,7 @@ the same words. Only ``clk`` and the timing of a few events in ``clk``
 cycles differ, as listed below. The stream protocols, the register reset
 values and the rules for unexpected, discarded and abandoned words are those
 of revision A. The counts are from the testbench's workload run on the
-grade's design file at commit ``866ecce``.
+grade's design file.
 
 .. list-table::
    :header-rows: 1
@@ -379,13 +379,14 @@ grade's design file at commit ``866ecce``.
      - 623 cycles
    * - ``SAMPLE_CYCLES`` after a sample
      - 1,523 in the testbench's workload run of release 1.0.1
-     - 1,526 (12,208 ns), counted from the cycle after the tick
+     - 1,527 (12,216 ns), counted from the tick's cycle at the pin as in
+       revision A
 
 The pin registers take the BPM stream and ``sample_tick`` side by side, so a
 word taken in the cycle of a tick is still judged by the state before the
 tick, as in revision A. The testbench's stream run checks each such case.
-``SAMPLE_CYCLES`` starts at the registered tick, so in the grade it counts
-from the cycle after the tick's cycle at the pin.
+The count of ``SAMPLE_CYCLES`` includes the cycle that the tick spends in
+its pin register.
 
 A reference write still writes the reference and its target atomically
 between write-back groups. No write-back or initialization update starts

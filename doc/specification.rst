@@ -954,8 +954,8 @@ could then overtake the words held in it and change the abandon and overrun
 results. The rule for ``bpm_ready`` is given under "Memory arbitration in the
 grade", and the assertion ``queue_bound`` checks that the queue never
 overflows. A word or tick reaches the engine one cycle after it is taken at
-the pins. ``SAMPLE_CYCLES`` counts from the registered tick, so a sample keeps
-its count.
+the pins. ``SAMPLE_CYCLES`` starts its count at 2 when the registered tick
+arrives, so that it still counts from the tick's cycle at the pin.
 
 In the matrix array, the two row copies of the operand are replaced by one
 copy in each lane (``gen_lane[N].operand``), loaded in the same cycle from
@@ -1010,14 +1010,12 @@ sample at 8.0 ns are:
    * - last write-back, 8 BPMs
      - about 33
 
-Only the last corrector updates take longer than in revision A, by the three
-stages of the corrector unit. The phases count from the registered tick, as
-``SAMPLE_CYCLES`` does, so the tick's pin register comes one cycle before the
-first phase. The testbench's workload run on the grade's design file at commit
-``866ecce`` gave 1,526 cycles from tick to idle (12,208 ns, limits 1,550
-cycles and 12,500 ns) and 623 cycles from the last BPM word to the last
-setpoint (limit 850), against 1,523 and 621 in revision A's workload run of
-release 1.0.1. The latency is taken at the ports, so it includes the word's
+The last corrector updates take longer than in revision A, by the three
+stages of the corrector unit, and the tick's pin register adds one cycle
+before the first phase. The testbench's workload run on the grade's design
+file gave 1,527 cycles from tick to idle (12,216 ns, limits 1,550 cycles and
+12,500 ns) and 623 cycles from the last BPM word to the last setpoint (limit
+850), against 1,523 and 621 in revision A's workload run of release 1.0.1. The latency is taken at the ports, so it includes the word's
 pin register and the later push.
 
 Memory arbitration in the grade

@@ -190,7 +190,13 @@ module fofb_sequencer #(
       sample_count  <= '0;
     end else begin
       if (sample_start) begin
+`ifdef FOFB_GRADE_125
+        // Count the cycle that the tick spends in its pin register, so that
+        // the figure still runs from the tick at the pin
+        cycle_count <= 32'd2;
+`else
         cycle_count <= 32'd1;
+`endif
       end else if (sample_busy) begin
         cycle_count <= cycle_count + 32'd1;
       end

@@ -61,7 +61,9 @@ the SRAM two cycles in a row, ``bpm_ready`` is never low two cycles in a row.
 The same check with ``bpm_ready`` tied high failed at cycle 6.
 
 The stage adds 122 registers and one cycle of latency. ``SAMPLE_CYCLES``
-counts from the registered tick, so a sample takes the same count.
+counted from the registered tick in these runs, so a sample kept its count.
+The tick's cycle in its pin register was added to the count afterwards (see
+below).
 
 Stage 2: operand copy in each lane
 ----------------------------------
@@ -276,13 +278,18 @@ the same as ``build/synth/fofb_engine.v``. The grade's mutant run on the
 final RTL caught 28 of 30 mutants over all modules and 18 of 20 in control
 logic, and its four survivors lie in revision A's logic.
 
+Two changes followed these runs. The assertions now wait for a known core
+reset (``disable iff (rst_n !== 1'b1)``), because the four-state reset
+simulation fired ``queue_bound`` at the first clock edge, before the core
+reset synchronizer had settled (commit ``3c25f09``). The sequencer then starts
+``SAMPLE_CYCLES`` at 2 instead of 1 in the grade, so that the figure counts the
+tick's cycle in its pin register and still runs from the tick at the pin.
+The workload run gave 1,527 cycles a sample and 623 of latency after it.
+
 What is open
 ------------
 
-The whole TNS is the coefficient SRAM reads, which wait for the clock tree's
-SRAM advance. No clock tree, routing, netlist simulation or equivalence was
-run on the grade here. Synthesis of the grade now prints the note FLOW-051
-(no reset named, ``hresetn`` and ``rst_n`` taken as resets), which it did not
-print for revision A's RTL. The specification's cycle budget, the corrector
-unit's 11-cycle pipeline, the four-cycle reference write and the cycles in
-which ``bpm_ready`` is low describe revision A, not the grade.
+The whole TNS at placement is the coefficient SRAM reads, which wait for the
+clock tree's SRAM advance (run record "Clock tree of the 125 MHz grade").
+Synthesis of the grade prints the note FLOW-051 (no reset named, ``hresetn``
+and ``rst_n`` taken as resets), which it did not print for revision A's RTL.
