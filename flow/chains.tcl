@@ -209,6 +209,53 @@ proc last_allowed {members} {
   error "chains: a chain has no flop with a reset to end on"
 }
 
+# Lend a chain with no such flop the nearest one of another chain on its clock
+# A chain that holds only flops without a reset, as a lane's data registers
+# can be, takes it from a chain that keeps another.
+proc allowed_flops {members} {
+  set allowed {}
+  foreach inst $members {
+    if {[has_reset $inst] && ![string match *sync_stage1* [$inst getName]]} {
+      lappend allowed $inst
+    }
+  }
+  return $allowed
+}
+
+dict for {index entry} $chains {
+  lassign $entry clock members
+  if {[llength [allowed_flops $members]] > 0} {
+    continue
+  }
+  set end_at [centre [lindex $members end]]
+  set best {}
+  set best_distance 1e12
+  dict for {donor donor_entry} $chains {
+    lassign $donor_entry donor_clock donor_members
+    set allowed [allowed_flops $donor_members]
+    if {$donor == $index || $donor_clock ne $clock || [llength $allowed] < 2} {
+      continue
+    }
+    foreach inst $allowed {
+      set gap [distance $end_at [centre $inst]]
+      if {$gap < $best_distance} {
+        set best_distance $gap
+        set best [list $donor $inst]
+      }
+    }
+  }
+  if {$best eq {}} {
+    error "chains: chain $index has no flop with a reset to end on, and no chain can lend one"
+  }
+  lassign $best donor inst
+  lassign [dict get $chains $donor] donor_clock donor_members
+  set at [lsearch -exact $donor_members $inst]
+  dict set chains $donor [list $donor_clock [lreplace $donor_members $at $at]]
+  dict set chains $index [list $clock [concat $members [list $inst]]]
+  puts [format "chains: chain %d takes %s from chain %d, %.0f um from its end" $index [$inst getName] $donor \
+    [expr {double($best_distance) / $dbu}]]
+}
+
 dict for {index entry} $chains {
   lassign $entry clock members
   set input_at [bterm_centre [$block findBTerm "scan_in\[$index\]"]]

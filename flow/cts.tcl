@@ -178,7 +178,7 @@ proc pick_tree_net {arrivals target sram_x sram_y hung_delay buffer} {
     }
     lassign [location $inst] x y
     set reach [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$reach > 600.0} {
+    if {$reach > $::hung_reach} {
       continue
     }
     set cost [expr {abs($arrival + $hung_delay + $reach * 0.00008 - $target) + $reach * 0.0001}]
@@ -218,6 +218,9 @@ proc step_size {buffer later} {
 
 if {![info exists hung_rounds]} {
   set hung_rounds 3
+}
+if {![info exists hung_reach]} {
+  set hung_reach 600.0
 }
 
 # Balance the branches behind the clock gates
@@ -308,8 +311,10 @@ if {[info exists clock_gate_tolerance]} {
         error "cts: no tree buffer within reach of [$gate getName]"
       }
       lassign $best inst net arrival reach
-      if {[[[$buffer findITerm A] getNet] getName] eq [$net getName] && [step_size $buffer [expr {$offset < 0}]]} {
-        incr moved
+      if {[[[$buffer findITerm A] getNet] getName] eq [$net getName]} {
+        if {[step_size $buffer [expr {$offset < 0}]]} {
+          incr moved
+        }
         continue
       }
       hang $buffer $inst $net
@@ -363,9 +368,10 @@ proc hang_srams {} {
         error "cts: no tree buffer within reach of [$sram getName]"
       }
       lassign $best inst net arrival reach
-      if {[dict get $entry tree] ne {} && [lindex [dict get $entry tree] 1] eq $net
-          && [step_size [dict get $entry buffer] [expr {$advance > $advance_aim}]]} {
-        incr moved
+      if {[dict get $entry tree] ne {} && [lindex [dict get $entry tree] 1] eq $net && [info exists hung_buffer_sizes]} {
+        if {[step_size [dict get $entry buffer] [expr {$advance > $advance_aim}]]} {
+          incr moved
+        }
         continue
       }
       hang [dict get $entry buffer] $inst $net

@@ -28,6 +28,10 @@ set clock_gate_tolerance 0.08
 set hung_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set hung_rounds 6
 
+# Reach that far for a tree net, because the gates and SRAMs lie along the
+# edges of the core, up to 900 um from the tree's early nets in its middle
+set hung_reach 1000.0
+
 # Global routing
 set groute_final_full 1
 
