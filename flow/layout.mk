@@ -12,7 +12,7 @@ SCAN_CHAINS := $(LAYOUT_DIR)/scan_chains.tsv
 FINAL_DEF := $(LAYOUT_DIR)/final.def
 FINAL_NETLIST := $(LAYOUT_DIR)/final.v
 FINAL_GDS := $(LAYOUT_DIR)/final.gds
-LAYOUT_PICTURE := doc/layout.png
+LAYOUT_PICTURE := $(if $(VARIANT),doc/layout_$(VARIANT).png,doc/layout.png)
 SIGNOFF_OUT ?= $(BUILD)/signoff_full
 SIGNOFF_FLAGS ?=
 
