@@ -390,6 +390,36 @@ proc hang_srams {} {
 
 hang_srams
 
+# Remove the tree buffers that drive nothing
+# A gate hung apart leaves its first net without a load where it was that
+# net's only one, and the buffer above may then drive nothing in turn.
+if {[info exists clock_gate_tolerance]} {
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      if {![is_buffer $inst]} {
+        continue
+      }
+      set out [[$inst findITerm X] getNet]
+      if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
+        continue
+      }
+      set loads [llength [lsearch -all -exact [lmap iterm [$out getITerms] {$iterm getIoType}] INPUT]]
+      if {$loads == 0 && [llength [$out getBTerms]] == 0} {
+        puts "cts: removed [$inst getName], which drove nothing"
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $out
+        incr removed
+        set found 1
+      }
+    }
+  }
+  puts "cts: $removed tree buffers removed"
+  estimate_parasitics -placement
+}
+
 # Record the advance at both corners
 set record [open $report_dir/sram_clock_advance.rpt w]
 puts $record [format "%-44s %10s %10s %10s %10s" sram slow_regs slow_ahead fast_regs fast_ahead]
