@@ -252,9 +252,11 @@ has not yet been made is marked open.
      - The longer reference write stays atomic. No write-back or
        initialization update starts during it, and an RTL assertion checks
        that.
-     - open: bench run ``test=races`` with AHB reference writes while samples
-       run, on the grade's RTL and netlists at 8.0 ns, and the assertion in
-       every run
+     - bench runs ``test=races`` and ``test=random`` with AHB reference
+       writes while samples run, on the grade's RTL (sign-off ``bench``) and
+       on its synthesized netlist (sign-off ``gatesim``) at 8.0 ns, with the
+       assertion ``reference_write_alone`` in every RTL run (run record
+       "Sign-off of the 125 MHz grade")
    * - R16
      - The plan set the grade's RTL through top parameters from its design
        file. A design file carries no parameters and the testbench overrides
@@ -264,9 +266,11 @@ has not yet been made is marked open.
      - The grade's RTL is selected by the define ``FOFB_GRADE_125``, which
        only its design file sets. Revision A's netlist and routed DEF stay
        byte-identical to the release.
-     - open: sign-off ``bench``, ``coverage``, ``mutants``, ``rtl`` and
-       ``equiv`` of the grade on its own design file, and a rebuild of
-       revision A compared byte for byte with release 1.0.1
+     - sign-off ``bench``, ``coverage``, ``mutants``, ``rtl`` and ``equiv``
+       of the grade on its own design file pass (run record "Sign-off of the
+       125 MHz grade"); rebuilds of revision A after each change to a shared
+       script gave the netlist and routed DEF of release 1.0.1 byte for byte,
+       and the release run of release 1.1 rebuilds it from a clean checkout
    * - R17
      - The grade's power was scaled from revision A's 20.6 mW to about
        25 mW. The coefficient SRAMs' reads alone (6 x 960 reads of 48.27 pJ
@@ -276,8 +280,11 @@ has not yet been made is marked open.
      - Power comes from sign-off's power check on the workload at 8.0 ns,
        read against the SRAM reads' own figure. The static IR drop is
        checked on the placed grade before routing.
-     - open: early sign-off run of the grade with its IR drop, and sign-off
-       ``power`` and ``ir`` of the grade
+     - sign-off ``power`` (28.78 mW) and ``ir`` (0.175%) of the grade on
+       ``fb5a4a1``. The drop was not checked on the placed grade before
+       routing, because the early sign-off run judges only constraints and
+       taps. The macros' figure in the power check was not reconciled with
+       the read energy.
    * - R18
      - The limits bounded the die area from above only, so a smaller die, or
        revision A's die with its pins moved 50 um, would have passed.
@@ -287,8 +294,10 @@ has not yet been made is marked open.
        DEF and keeps the ports, pins, pin order and outline, and the
        floorplan check holds the macro places and orientations to revision
        A's.
-     - open: sign-off ``frozen`` and ``goals`` of the grade, and the
-       floorplan check on a bad input with one macro moved
+     - sign-off ``frozen`` (0 changes in ports, pins, pin order and
+       outline) and ``goals`` of the grade; ``check-floorplan-125`` holds
+       the macros to revision A's and fails on a copy with the orbit SRAM
+       moved 10 um (``make VARIANT=125 test-grade-checks``)
    * - R19
      - The cell-count bar allowed 1.5 times the cells setting, so a netlist
        of 93,000 cells passed.
@@ -296,4 +305,5 @@ has not yet been made is marked open.
      - Both limits files set ``size_ratio = 1.0``, so the synthesized netlist
        may have at most 62,000 cells.
      - sign-off ``size`` of every configuration. Revision A's and revision
-       B's pass on commit ``458fdfc``, and the grade's is open.
+       B's pass on commit ``458fdfc``, and the grade's on ``fb5a4a1``
+       (29,887 cells).

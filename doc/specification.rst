@@ -1074,7 +1074,9 @@ The grade's flow differs from revision A's in these points:
   each SRAM in its advance window.
 - The floorplan scripts are reused with the grade's settings. Outline, pins,
   macros and power grid are revision A's.
-- The static IR drop is checked on the placed grade before routing.
+- The static IR drop is checked by sign-off on the routed grade. The early
+  sign-off run judges only constraints and taps, so it gives no drop before
+  routing.
 
 The static IR drop was 0.157% in revision A and grows about in proportion to
 the current, so the grid is reused. The grade's power is taken from

@@ -71,6 +71,10 @@ to 0.07 ns more advance than the placed estimate in the first runs.
      - 0.343 ns / 0.167 ns
      - 0.560 to 0.705 ns, two under
      - 0.538, 0.577 ns
+   * - tree buffers left driving nothing removed (``9eff892``)
+     - 0.324 ns / 0.164 ns
+     - 0.576 to 0.693 ns, one under
+     - 0.505, 0.572 ns
 
 The run on ``d7620cd`` met both targets. The RTL of ``21c91a8`` changed one
 counter's start value, and with it the placement, and the same flow then
@@ -85,15 +89,22 @@ estimate worse (0.338 against 0.300 ns), so it was taken out again.
 Result
 ------
 
-On ``fb5a4a1`` the tree has 0.343 ns of skew over 1.498 to 1.841 ns of
-insertion at the slow corner and 0.167 ns over 0.629 to 0.796 ns at the fast
-corner. Coefficient SRAMs 2 and 3 are 0.560 and 0.597 ns ahead, under the
-window's 0.60 ns, and the others lie inside their windows. These three
-misses stand in ``signoff/pending`` as the own check's rows. Sign-off's
-``slack`` check passes on the same layout, with the coefficient reads among
-the paths it times, because the window's lower end keeps 0.09 ns for the
-difference between the flow and sign-off that revision A showed, and 0.07 ns
-for capture registers below the mean.
+A gate hung apart leaves its first tree net without a load where it was
+that net's only one, and on ``fb5a4a1`` two leaf buffers of the builder were
+left driving nothing. The hand-off's parasitics check found them as drivers
+with no net in the SPEF. The tree stage now removes such buffers, up the tree
+as far as needed, and the routing that follows changed with them.
+
+On ``9eff892`` the tree has 0.324 ns of skew over 1.492 to 1.816 ns of
+insertion at the slow corner and 0.164 ns over 0.624 to 0.788 ns at the fast
+corner. Coefficient SRAM 2 is 0.576 ns ahead, under the window's 0.60 ns, and
+the others lie inside their windows (coefficient SRAMs 0.623 to 0.693 ns,
+orbit 0.505 ns, state 0.572 ns). These two misses stand in
+``signoff/pending`` as the own check's rows. Sign-off's ``slack`` check
+passes on these layouts, with the coefficient reads among the paths it times,
+because the window's lower end keeps 0.30 ns over the read's own need of
+0.29 ns for derates, load, capture registers below the mean and the
+difference between the flow and sign-off.
 
 What was not tried: a tree of the builder's own with the gated branches
 built apart (``-clk_nets``), cloned clock gates, and moving the gates toward
