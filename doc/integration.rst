@@ -818,17 +818,21 @@ What differs for the chip is the timing and the power:
      - ``build/handoff/revision_125``, timed at 8.0 ns
    * - Power at the typical corner, bench workload
      - 20.62 mW at 9.708 ns
-     - from the power check of the grade's own sign-off run
+     - 28.74 mW at 8.0 ns
+   * - Static IR drop, VDD and VSS
+     - 0.156% and 0.157%
+     - 0.151% and 0.178%
    * - Constraints
      - ``constraints/fofb_engine_func.sdc``, ``fofb_engine_shift.sdc``
      - ``constraints/fofb_engine_125_func.sdc``, ``fofb_engine_125_shift.sdc``
 
 Each part's power is the figure that the power check of its own sign-off run
 gives at its own period, and the supply drop follows from it. Revision A's is
-that of the sign-off run above. The grade has not yet had a whole sign-off
-run, so its power, supply drop, insertion delays, SRAM clock advance and port
-slack are not given here, and the figures in the sections above are revision
-A's. Size your grid for the grade with the power of its own sign-off run.
+that of the sign-off run above, and the grade's that of the release 1.1 run
+of commit ``8c5db53``. The other figures in the sections above are revision
+A's. The grade's ``clk`` insertion is 1.492 to 1.816 ns at the slow corner
+and 0.624 to 0.788 ns at the fast one (own check ``metrics-125`` in the same
+run). Size your grid for the part with the higher power.
 
 The grade's hand-off views are in ``build/handoff/revision_125`` and have
 the names of revision A's:
@@ -860,9 +864,10 @@ library cell name, ``fofb_engine``, so a chip analysis reads one part's set
 only.
 
 The views are read back by the same checks as those of revision A, against
-the grade's own sign-off report. In the development run of the run record
-"Hand-off views of revisions A and B" (section on the speed grade), every
-item passed but one: the slow shift-mode model reads the hold slack of
-``bpm_ready`` 13.2 ps higher than flat timing, against a 10 ps limit, so
-``make handoff`` fails on it until that is resolved. In that check's flat
-timing the port has 2.23 ns of hold slack.
+the grade's own sign-off report. In the release 1.1 run every item passed,
+and every model port slack lay within 3.2 ps of flat timing. On an earlier
+layout of the grade, the slow shift-mode model read the hold slack of
+``bpm_ready`` 13.2 ps higher than flat timing, because the router leaves a
+held gate input out of the early slew (run record "Hand-off views of
+revisions A and B", section on the speed grade). The check holds every
+layout to 10 ps, so such a difference would fail it.

@@ -446,6 +446,14 @@ of the difference follows the slew on the register's output net, which
 belongs to the grade's layout, still being closed. Revision A's shift models
 stay within 3.9 ps on every port.
 
+On the grade's layout of ``9eff892``, ``make handoff-125`` against a sign-off
+run of that layout with ``--only lock,design,parasitics,slack`` passed every
+step. Every port slack of the six models lay within 3.2 ps of flat timing
+(the largest ``hready`` setup at the typical corner), and ``bpm_ready`` no
+longer stood out. The router's handling of a held input has not changed, so
+the difference can come back with another layout, and the 10 ps check will
+then show it.
+
 Revisions A and B after the change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
