@@ -68,11 +68,7 @@ if {$setup_before < $setup_target || $hold_before < $hold_target || $limits_befo
   }
   detailed_placement
   global_route -end_incremental
-  set_thread_count 8
-  detailed_route -output_drc $report_dir/eco_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-    -verbose 1
-  set_thread_count 4
-  set violations [router_violations $report_dir/eco_drc.rpt]
+  set violations [route_in_detail $report_dir/eco_drc.rpt]
   if {$violations > 0} {
     error "eco: detailed routing left $violations violations, see $report_dir/eco_drc.rpt"
   }

@@ -15,11 +15,8 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 check_placement -verbose
 
-# Route on eight threads
-set_thread_count 8
-detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-  -verbose 1
-set_thread_count 4
+# Route in detail
+set violations [route_in_detail $report_dir/route_drc.rpt]
 check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Reroute the nets of the violations that the router left
@@ -39,7 +36,6 @@ proc violation_nets {report} {
   return $nets
 }
 
-set violations [router_violations $report_dir/route_drc.rpt]
 if {[info exists route_repair_rounds]} {
   for {set round 1} {$round <= $route_repair_rounds && $violations > 0} {incr round} {
     set nets [violation_nets $report_dir/route_drc.rpt]
@@ -49,11 +45,7 @@ if {[info exists route_repair_rounds]} {
       odb::dbWire_destroy [$net getWire]
     }
     global_route -end_incremental
-    set_thread_count 8
-    detailed_route -output_drc $report_dir/route_drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 \
-      -verbose 1
-    set_thread_count 4
-    set violations [router_violations $report_dir/route_drc.rpt]
+    set violations [route_in_detail $report_dir/route_drc.rpt]
   }
   check_antennas -report_file $report_dir/route_antennas.rpt
 }

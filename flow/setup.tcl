@@ -119,3 +119,11 @@ proc router_violations {report} {
   }
   return $count
 }
+
+# Route in detail on eight threads and count what is left
+proc route_in_detail {report} {
+  set_thread_count 8
+  detailed_route -output_drc $report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  set_thread_count 4
+  return [router_violations $report]
+}
