@@ -4,7 +4,11 @@ set out_dir [lindex $argv 0]
 set sdc_file [lindex $argv 1]
 set rtl_files [lsearch -all -inline -not [lrange $argv 2 end] --*]
 set by_unit [expr {"--units" in $argv}]
+# The top is the block, or a unit synthesized on its own for an ECO
 set top fofb_engine
+if {[info exists env(SYNTH_TOP)] && $env(SYNTH_TOP) ne ""} {
+    set top $env(SYNTH_TOP)
+}
 
 set_thread_count 4
 
