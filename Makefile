@@ -19,9 +19,19 @@ DESIGN_FILE := design_125.json
 FUNC_SDC := constraints/$(TOP)_125_func.sdc
 SHIFT_SDC := constraints/$(TOP)_125_shift.sdc
 LAYOUT_SETTINGS := flow/grade_125.tcl
+else ifeq ($(VARIANT),revc)
+# Revision C: the patched copies of the RTL, testbench and model, with
+# revision B's constraints, in revision C's own build folder
+BUILD := build/revc
+CONFIG := signoff/$(TOP)_revc.toml
+DESIGN_FILE := design_revc.json
+FUNC_SDC := constraints/$(TOP)_revb_func.sdc
+SHIFT_SDC := constraints/$(TOP)_revb_shift.sdc
+VARIANT_SOURCES := build/revc/src/applied
 else ifneq ($(VARIANT),)
-$(error VARIANT=$(VARIANT) is not a variant of this design; use 125 or leave it empty)
+$(error VARIANT=$(VARIANT) is not a variant of this design; use 125, revc or leave it empty)
 endif
+VARIANT_SOURCES ?=
 
 # RTL files and defines in the order that the design file gives them
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_FILE)"))["files"]))' 2>/dev/null)
@@ -50,6 +60,7 @@ include tools/tools.mk
 -include flow/layout.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco/revc.mk
 include scripts/revb_checks.mk
 include tests/survivors/survivors.mk
 include scripts/grade_checks.mk
@@ -74,7 +85,7 @@ $(STAMPS)/defines.txt: FORCE
 	@echo "defines: $(RTL_DEFINES)" > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(STAMPS)/synth.sha256: $(STAMPS)/defines.txt FORCE
+$(STAMPS)/synth.sha256: $(STAMPS)/defines.txt $(VARIANT_SOURCES) FORCE
 	$(call content_stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk $(STAMPS)/defines.txt)
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha256
@@ -119,7 +130,7 @@ $(BUILD)/equiv/pass: $(STAMPS)/equiv.sha256
 
 equiv-synth: $(BUILD)/equiv_synth/pass
 
-$(STAMPS)/equiv_synth.sha256: $(SYNTH_NETLIST) $(STAMPS)/defines.txt FORCE
+$(STAMPS)/equiv_synth.sha256: $(SYNTH_NETLIST) $(STAMPS)/defines.txt $(VARIANT_SOURCES) FORCE
 	$(call content_stamp,$(SYNTH_NETLIST) $(RTL_FILES) tools/equiv.sh $(STAMPS)/defines.txt)
 
 $(BUILD)/equiv_synth/pass: $(STAMPS)/equiv_synth.sha256
@@ -134,13 +145,13 @@ early: $(PLACED_DEF)
 early-synth: $(SYNTH_NETLIST)
 	signoff run -j 4 $(CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
 
-bench:
+bench: $(VARIANT_SOURCES)
 	signoff run -j 4 $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
-mutants:
+mutants: $(VARIANT_SOURCES)
 	signoff run -j 4 $(CONFIG) --only lock,design,mutants --out $(BUILD)/signoff_mutants
 
-coverage:
+coverage: $(VARIANT_SOURCES)
 	signoff run -j 4 $(CONFIG) --only lock,design,coverage --out $(BUILD)/signoff_coverage
 
 # Own checks of what sign-off does not measure

@@ -1094,3 +1094,211 @@ the layout that the build's whole sign-off run checked, with that run's
 parasitics at the slow and fast corners and the grade's functional
 constraints. The cell figures come from the platform's standard-cell Liberty
 and LEF, and the power figures of revision A from that sign-off run.
+
+Revision C
+----------
+
+Revision C adds a BPM disable mask, so that software can take a monitor whose
+readings are wrong out of the correction at once, while the matrices for the
+reduced set of monitors are computed and loaded. It is a functional ECO on a
+copy of revision B's routed design, for parts made after the lead part's
+correlation. It keeps revision B's constraints (0.06 ns of hold uncertainty
+and a maximum transition of 0.9 ns) and revision A's limits. Revisions A and
+B and the 125 MHz grade stay as released, and a rebuild of each gives the
+same netlist and routed DEF, byte for byte.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset (core)
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x46424532
+     - block identifier of revision C (revisions A and B and the grade read
+       0x46424531)
+   * - 0x28, 0x2C, 0x30, 0x34
+     - ``BPM_DISABLE0`` to ``BPM_DISABLE3``
+     - RW
+     - 0
+     - bit ``b`` of ``BPM_DISABLEn`` disables BPM ``32n + b``
+   * - 0x38
+     - ``BPM_DISABLE4``
+     - RW
+     - 0
+     - bits 15:0 disable BPMs 128 to 143; bits 31:16 read zero and ignore
+       writes
+   * - 0x3C
+     - unused
+     - RO
+     - 0
+     - reads zero, writes are ignored with an OKAY response
+
+BPMs are numbered ``n = 72 * plane + index``, as in the orbit SRAM: BPMs 0 to
+71 are x BPMs 0 to 71 and BPMs 72 to 143 are y BPMs 0 to 71. So
+``BPM_DISABLE2`` bits 7:0 are x BPMs 64 to 71 and bits 31:8 are y BPMs 0 to
+23, ``BPM_DISABLE3`` holds y BPMs 24 to 55, and ``BPM_DISABLE4`` bits 15:0
+hold y BPMs 56 to 71. Every other register is revision A's.
+
+Function
+~~~~~~~~
+
+The residual of a disabled BPM is zero: the orbit input forms ``e = 0`` in
+place of ``sat18(position - target)``, so the BPM adds nothing to controller
+pass 0, to the residual store or to any later pass. Nothing else changes. The
+BPM's prediction is still computed and written back as the prediction and the
+target, so its residual is right again from the first sample after its bit is
+cleared. With every bit clear, which is the reset state, revision C behaves
+exactly as revisions A and B, apart from the value of ``ID`` and the
+read-back of the five new registers.
+
+The mask covers a monitor whose readings are wrong, not one whose word is
+missing. The disabled BPM's word must still arrive in its place in the
+stream, with its right plane and index. A missing or misnumbered word still
+leaves the sample incomplete exactly as in revisions A and B: a word with an
+unexpected plane or index is counted in ``BAD_WORDS`` and dropped, the same
+word stays expected, and the next tick abandons the sample. This is a limit
+of revision C. Skipping a disabled slot would change the order of the words in
+the orbit input, the residual store and controller pass 0, which all run in
+step with the words, and that is a redesign, not an ECO.
+
+Where the bit is read
+~~~~~~~~~~~~~~~~~~~~~
+
+A BPM word accepted in ``clk`` cycle ``t`` (``bpm_valid`` and ``bpm_ready``
+high) has its target read in cycle ``t``, as in revision A. Its disable bit is
+selected in cycle ``t + 1`` from the mask as it stands in that cycle, by the
+word's plane and index, and registered. Two cycles later the residual is
+formed from the position and the target, and it is zero if the bit was set.
+The residual register takes it at the end of cycle ``t + 3``, as in revision
+A, so the mask adds no cycle to the sample or to the latency.
+
+The mask registers are written from the core side of the access port, like
+``CONTROL``: a write takes effect at the end of the ``clk`` cycle in which the
+access port decodes it, the same edge at which a write of ``CONTROL`` takes
+effect. Let that cycle be ``c``. Then:
+
+- a word accepted in cycle ``c`` or later uses the new bit;
+- a word accepted in cycle ``c - 1`` or earlier uses the old bit.
+
+Each bit acts on one BPM's residual only, so a write that meets a running
+sample changes, word by word, only the residuals of the BPMs whose bits it
+changes. Of those, each word accepted before cycle ``c`` keeps the old bit
+and each word accepted from cycle ``c`` on takes the new one. The sample is
+neither restarted nor abandoned, and every other BPM's residual is as without
+the write. From the bus, the decode cycle ``c`` lies after the write's address
+phase and before its OKAY response. So a word accepted after the write's
+response uses the new bit, and a word accepted before its address phase the
+old one. A word accepted in between may use either, and the order is free.
+
+A read of a mask register returns the mask as it stands in the cycle in which
+the access port decodes the read.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - The mask
+     - Why
+   * - ``rst_n`` (core reset)
+     - cleared to 0, with ``CONTROL`` and ``SHIFT``
+     - ``CONTROL.ENABLE`` is cleared by the same reset, so no sample starts
+       until software has set ``ENABLE`` again, and it can rewrite the mask
+       first. A faulty BPM cannot come back into the loop through a core reset
+       alone.
+   * - ``hresetn`` (fabric reset)
+     - unchanged
+     - The mask registers are on ``clk`` and the core reset alone clears them,
+       as it does ``CONTROL``.
+
+A core reset in the middle of a sample stops it as in revision A. The next
+sample starts only on a tick after software sets ``ENABLE``, and its residuals
+are formed with the mask that software has written since the reset.
+
+Logic and size
+~~~~~~~~~~~~~~
+
+The new unit ``fofb_bpm_mask`` holds the 144 mask bits in five words of 32,
+32, 32, 32 and 16 flip-flops with the core reset. Each word is loaded
+through the design's clock gate wrapper, one gate for each eight bits (18
+gates), so that no gated clock net has more than eight loads. The gates'
+enable is the register write of the word, decoded from the access port's
+state, synchronized request, held address and direction registers. A 144-to-1
+selection by the word's plane and index, taken from the orbit input's
+``stage_plane[0]`` and ``x_word_index`` registers, feeds one pipeline
+register, and a second register carries the bit to the cycle in which the
+residual is formed. The unit also forms the read data of the five mask
+words and the change of ``ID`` for the read selection.
+
+The changes to revision A's logic are three:
+
+- the orbit input zeroes the residual when the unit's bit is set;
+- the access port's read data takes the unit's read data for offsets 0x28
+  to 0x38;
+- ``ID`` reads 0x46424532.
+
+Both read changes are one correction of the read data register's input: the
+unit gives a 32-bit pattern that is zero except on a register read at offset
+0x00 (where it is 0x00000003) or at 0x28 to 0x38 (where it is the mask word),
+and the read data register takes the exclusive-or of revision A's value and
+this pattern. Revision A reads zero at 0x28 to 0x38 and 0x46424531 at 0x00,
+so the result is the mask word and 0x46424532.
+
+The unit adds 146 scan flip-flops, 18 clock gates and about 300 gates, the
+read correction 32 gates and the residual zeroing 18, before clock, reset,
+scan-enable and hold buffers: about 1.7% of revision A's 36,558 placed
+instances and about 12,000 um2, which raises the utilization at the floorplan
+from 51.9% to about 52.3%.
+
+ECO
+~~~
+
+The RTL, testbench and model changes are patches that the build applies to
+copies of revision A's files, which stay as they are. The ECO starts from a
+copy of revision B's routed database and saves a database after each step:
+
+1. The new unit is synthesized on its own, and its cells are added with the
+   flip-flops turned into their scan twins.
+2. The residual zeroing and the read correction are gate edits: a gate is put
+   between each changed register's old input net and its data pin.
+3. New cells are placed in free sites next to the cells that they connect to.
+   Every other cell is locked, except where legalization must move one.
+4. The new clock gates and pipeline registers are hung on existing ``clk``
+   tree nets whose arrival puts them near the mean of the registers that they
+   talk to, with at most eight loads on any clock net. Each gate drives eight
+   mask flip-flops.
+5. The new scan flip-flops are stitched into at least four ``clk`` chains,
+   each joined at its link nearest the new cells, so that no ``clk`` chain has
+   more than 943 flip-flops. The bound is 5% over 899, the longest ``clk``
+   chain of an earlier plan; revision A's released ``clk`` chains hold 878 or
+   879 flip-flops, so each can take up to 64 more.
+6. Revision B's repair rounds run at 0.06 ns of hold uncertainty and 0.9 ns of
+   transition, timed with sign-off's views and extraction, and only the nets
+   that changed are routed again.
+
+Revision B's clock tree stays as it is apart from the new leaves, so
+coefficient SRAMs 1 and 5 keep their clock advance of 0.502 and 0.504 ns at
+the slow corner, 2 and 4 ps over the window of 0.3 to 0.5 ns, as in
+revisions A and B.
+
+The ECO may touch at most 3% of revision A's instances, 1,096, fill aside,
+counting every cell that it adds, removes, resizes or moves, as for revision
+B. The ports, the pin shapes, the pin order and the outline are frozen and
+held by sign-off against revision B's routed DEF. The SRAMs' places and
+orientations and the supply straps are frozen and held by the project's own
+check. Everything else stays as revision B has it: the clocks, the modes, the
+ports, the constraints, the cycle budget and the latency.
+
+The resynthesized patched RTL is the reference of sign-off's equivalence,
+and the project's own equivalence proves the ECO's netlist equal to the
+patched RTL with ``scan_en`` low.
