@@ -100,14 +100,14 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limi
 # The SDC's limit is read above. A library limit below it (0.595 ns on the
 # SRAM inputs at the slow corner) is left to the timer, and a pin that comes
 # within the margin of one stops the ECO, since the round repairs only the
-# nets over the SDC's target.
+# nets over the SDC's target. A pin held to the SDC's own limit is such a net.
 with_output_to_variable text {report_check_types -max_slew -digits 4}
 if {![regexp -line {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+) \((MET|VIOLATED)\)} $text all slew_pin pin_limit pin_slew pin_slack]} {
   puts "FAIL timing: cannot read the worst slew of report_check_types"
   exit 1
 }
 puts [format "timing: worst slew against its pin's limit on %s, %.4f ns of %.4f ns" $slew_pin $pin_slew $pin_limit]
-if {$pin_slack < $limit - $slew_target} {
+if {$pin_limit < $limit - 0.0001 && $pin_slack < $limit - $slew_target} {
   puts "FAIL timing: $slew_pin is within the margin of its own slew limit"
   exit 1
 }
