@@ -307,3 +307,64 @@ has not yet been made is marked open.
      - sign-off ``size`` of every configuration. Revision A's and revision
        B's pass on commit ``458fdfc``, and the grade's on ``fb5a4a1``
        (29,887 cells).
+   * - R20
+     - A BPM whose word is missing or misnumbered is not helped by the mask.
+       With bit 82 set and y BPM 10's word carrying a wrong index, the word is
+       dropped as bad, the sample stays incomplete and the next tick abandons
+       it, on every tick, so the loop stays open.
+     - medium
+     - Kept as a stated limit. Skipping a disabled slot would change the
+       order of the words in the orbit input, the residual store and
+       controller pass 0, which is a redesign. The specification, the
+       interface and the integration notes say that the mask covers wrong
+       readings and that a disabled BPM's word must still arrive in its place
+       with its right plane and index.
+     - bench run ``test=mask`` of revision C: a disabled BPM with a
+       misnumbered word, the sample abandoned and the counters as in revision
+       A, then a good sample checked against the model
+   * - R21
+     - A core reset alone clears the mask, so a faulty BPM would drive the
+       correctors through the full matrix again until software rewrites the
+       mask.
+     - checked, no fault
+     - The core reset also clears ``CONTROL.ENABLE``, so no sample starts
+       until software writes the registers again. The specification states
+       this in the resets table of revision C.
+     - bench run ``test=mask`` of revision C: a core reset in mid-sample
+       clears the mask and ``ENABLE``, no tick starts a sample until
+       ``ENABLE`` is set, and a fabric reset alone leaves the mask
+   * - R22
+     - The new flip-flops all sit near the orbit input and the access port,
+       which one or two chains cross, so about 150 flops on the nearest
+       chains would give up to 1,029 flops against the 5% bound of 943.
+     - low
+     - The ECO spreads the new flops over four ``clk`` chains, each joined
+       at its link nearest the new flops, and no ``clk`` chain may exceed 943
+       flops.
+     - the ECO's stitching report (four chains of 914 or 915 flops on the
+       build of ``712da9a``); the own checks ``check-revc-chains`` and
+       ``scan-shift-revc`` through every chain of revision C
+   * - R23
+     - Moving coefficient SRAMs 1 and 5 back into the 0.3 to 0.5 ns window
+       has no failing timing case (sign-off passes), and it would change the
+       clock of the block's tightest read and hold paths inside a functional
+       ECO.
+     - low
+     - Dropped. Revision C keeps revision B's clock tree apart from the new
+       leaves, and the two SRAMs stay listed for revision C as for revisions
+       A and B.
+     - own check ``metrics-revc``, with its two rows in the pending list
+   * - R24
+     - Revision C's configuration included only revision A's limits, so
+       transition would be judged at 1.2 ns, not the correlated 0.9 ns. The
+       likeliest violators are the new gated clock nets, which repair leaves
+       alone, and one gate driving a 32-flop word would also break the limit
+       of eight loads on a clock net.
+     - medium
+     - Revision C takes revision B's constraints, whose
+       ``set_max_transition 0.9`` sign-off's electrical check judges beside
+       the limits' 1.2 ns. Each mask word has four clock gates of eight
+       flops, so no gated clock net has more than eight loads.
+     - sign-off ``electrical`` of revision C with revision B's constraints;
+       the own check ``metrics-revc`` on the loads and transitions of the
+       changed clock nets

@@ -871,3 +871,36 @@ layout of the grade, the slow shift-mode model read the hold slack of
 held gate input out of the early slew (run record "Hand-off views of
 revisions A and B", section on the speed grade). The check holds every
 layout to 10 ps, so such a difference would fail it.
+
+Revision C
+----------
+
+Revision C adds the BPM disable mask for parts made after the lead part's
+correlation. It is a functional ECO of a copy of revision B's routed design,
+with revision B's constraints, outline, keep-out, pins, supply straps and
+port budgets, so the chip floorplan of revisions A and B serves it too.
+Software tells the parts apart by ``ID``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``ID``
+     - Registers 0x28 to 0x38
+   * - Revisions A and B
+     - 0x46424531
+     - read zero
+   * - Revision C
+     - 0x46424532
+     - ``BPM_DISABLE0`` to ``BPM_DISABLE4``, the BPM disable mask
+   * - 125 MHz grade
+     - 0x46424531
+     - read zero; the grade does not have the mask
+
+The mask sets the residual of each disabled BPM to zero. It covers a monitor
+whose readings are wrong, not one whose word is missing: the disabled BPM's
+word must still arrive in its place in the stream with its right plane and
+index, or the sample stays incomplete and the next tick abandons it, as in
+revisions A and B. The core reset clears the mask with ``CONTROL.ENABLE``,
+and the fabric reset leaves it. The interface description gives the register
+map.

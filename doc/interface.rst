@@ -407,3 +407,92 @@ core is in reset.
 Values of ``SAMPLE_CYCLES`` and the latency are counted in ``clk`` cycles at
 8.0 ns. A sample of 1,550 cycles takes 12.4 us, within the 12.5 us of an
 80 kHz sample rate.
+
+Revision C
+----------
+
+Revision C has revision A's ports, pins, address map and coefficient layout.
+It adds the BPM disable mask at register offsets 0x28 to 0x38, which read
+zero in the other parts, and its ``ID`` differs, so that software can tell
+the parts apart. The 125 MHz grade does not have the mask.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - ``ID`` (0x00)
+     - 0x28 to 0x38
+     - 0x3C
+   * - Revisions A and B
+     - 0x46424531
+     - read zero, writes ignored
+     - reads zero, writes ignored
+   * - Revision C
+     - 0x46424532
+     - ``BPM_DISABLE0`` to ``BPM_DISABLE4``
+     - reads zero, writes ignored
+   * - 125 MHz grade
+     - 0x46424531
+     - read zero, writes ignored
+     - reads zero, writes ignored
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x28
+     - ``BPM_DISABLE0``
+     - RW
+     - 0
+     - bit ``b`` disables x BPM ``b`` (BPMs 0 to 31)
+   * - 0x2C
+     - ``BPM_DISABLE1``
+     - RW
+     - 0
+     - bit ``b`` disables x BPM ``32 + b`` (BPMs 32 to 63)
+   * - 0x30
+     - ``BPM_DISABLE2``
+     - RW
+     - 0
+     - bits 7:0 disable x BPMs 64 to 71, bits 31:8 y BPMs 0 to 23
+   * - 0x34
+     - ``BPM_DISABLE3``
+     - RW
+     - 0
+     - bit ``b`` disables y BPM ``24 + b``
+   * - 0x38
+     - ``BPM_DISABLE4``
+     - RW
+     - 0
+     - bits 15:0 disable y BPMs 56 to 71; bits 31:16 read zero and ignore
+       writes
+
+The core reset clears the mask, and the fabric reset leaves it. A disabled
+BPM's residual is zero, so it adds nothing to the correction, but its word
+must still arrive in its place with its right plane and index. A missing or
+misnumbered word leaves the sample incomplete, as in revision A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - AHB write of a mask register while a sample takes input
+     - each word accepted after the write's OKAY response uses the new bit,
+       and each word accepted before its address phase the old one; a word
+       in between may use either, and only the BPMs whose bits change are
+       affected
+   * - AHB write of a mask register between samples
+     - used by the next sample
+   * - ``rst_n`` with BPMs disabled
+     - the mask is cleared with ``CONTROL.ENABLE``, so no sample starts
+       until software sets ``ENABLE`` again
+   * - ``hresetn`` with BPMs disabled
+     - the mask is unchanged
+   * - word of a disabled BPM with an unexpected plane or index
+     - consumed, counted in ``BAD_WORDS`` and dropped as in revision A; the
+       sample stays incomplete
