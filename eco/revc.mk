@@ -27,9 +27,9 @@ $(REVC_SRC)/applied: $(REVC_STAMPS)/src.sha256
 	@cp $< $@
 
 # ECO settings
-# A clock gate's delay from CLK to its eight flops and a leaf buffer's, at the
+# A clock gate's delay through its buffer to its eight flops and a leaf buffer's, at the
 # slow corner, set where a new clock pin is hung on the tree.
-REVC_GATE_DELAY ?= 0.20
+REVC_GATE_DELAY ?= 0.28
 REVC_BUFFER_DELAY ?= 0.12
 REVC_ARRIVAL_TOLERANCE ?= 0.08
 REVC_CHAIN_COUNT := 4

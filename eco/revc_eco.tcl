@@ -329,6 +329,43 @@ proc put_at {inst point} {
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
   $inst setPlacementStatus PLACED
 }
+
+# Gather each gate's eight flops at their mean, behind a clock buffer
+# The gate's own drive gave 0.4 ns of clock slew at the typical corner on
+# flops spread over the access port, against sign-off's 150 ps.
+set gate_index 0
+foreach inst $new_cells {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [pin_net $inst GCLK]
+  set flops {}
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend flops $iterm
+    }
+  }
+  set xs [lmap iterm $flops {lindex [dict get $estimate [[$iterm getInst] getName]] 0}]
+  set ys [lmap iterm $flops {lindex [dict get $estimate [[$iterm getInst] getName]] 1}]
+  set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  set name revc_gate_buffer_$gate_index
+  incr gate_index
+  set buffer [odb::dbInst_create $block [master_of sg13g2_buf_4] $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  foreach iterm $flops {
+    $iterm disconnect
+    $iterm connect $branch
+    dict set estimate [[$iterm getInst] getName] $centre
+  }
+  [$buffer findITerm A] connect $gated
+  [$buffer findITerm X] connect $branch
+  dict set estimate $name $centre
+  dict set estimate [$inst getName] $centre
+  lappend added $name
+  lappend new_cells $buffer
+  lappend touched_nets [$branch getName]
+}
 foreach inst $new_cells {
   put_at $inst [dict get $estimate [$inst getName]]
 }
