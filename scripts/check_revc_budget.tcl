@@ -1,0 +1,163 @@
+# Revision C instance budget
+
+source [file join [file dirname [info script]] check_revb_def.tcl]
+
+# Budget of 3% of revision A's 36,558 instances less fill
+set budget 1096
+
+proc count_touched {start_file final_file} {
+  global budget
+  set start [read_def_components $start_file]
+  set final [read_def_components $final_file]
+  puts "revc budget: [dict get $start count] components in $start_file, [dict get $final count] in $final_file"
+  if {[dict get $start design] ne [dict get $final design]} {
+    error "$final_file holds [dict get $final design], not [dict get $start design]"
+  }
+  set before [dict get $start insts]
+  set after [dict get $final insts]
+
+  # Count revision B's instances without fill
+  set counted 0
+  set fill 0
+  set macros 0
+  dict for {name fields} $before {
+    set master [lindex $fields 0]
+    if {[is_fill $master]} {
+      incr fill
+      continue
+    }
+    incr counted
+    if {[is_macro $master]} {
+      incr macros
+    }
+  }
+  if {$counted == 0 || $macros == 0} {
+    error "$start_file holds $counted instances besides fill and $macros macros"
+  }
+  puts "info check_revc_budget_start $counted instances besides fill in revision B ($macros macros, $fill fill cells left out)"
+
+  # Sort every changed instance into one class
+  # A resized instance counts as resized even if it also moved, so that each
+  # instance is counted once.
+  foreach class {added resized moved removed} {
+    set touched($class) {}
+  }
+  dict for {name fields} $before {
+    lassign $fields master status x y orient
+    if {[is_fill $master]} {
+      continue
+    }
+    if {![dict exists $after $name]} {
+      lappend touched(removed) $name
+      continue
+    }
+    lassign [dict get $after $name] new_master new_status new_x new_y new_orient
+    if {$new_master ne $master} {
+      lappend touched(resized) $name
+    } elseif {$new_x ne $x || $new_y ne $y || $new_orient ne $orient} {
+      lappend touched(moved) $name
+    }
+  }
+  set added_masters [dict create]
+  set added_groups [dict create u_bpm_mask. 0 revc_ 0 other 0]
+  set unnamed {}
+  dict for {name fields} $after {
+    set master [lindex $fields 0]
+    if {[is_fill $master]} {
+      continue
+    }
+    if {![dict exists $before $name] || [is_fill [lindex [dict get $before $name] 0]]} {
+      lappend touched(added) $name
+      dict incr added_masters $master
+      if {[string match u_bpm_mask.* $name]} {
+        dict incr added_groups u_bpm_mask.
+      } elseif {[string match revc_* $name]} {
+        dict incr added_groups revc_
+      } else {
+        dict incr added_groups other
+        lappend unnamed $name
+      }
+    }
+  }
+
+  # Report each class
+  set total 0
+  foreach class {added resized moved removed} {
+    set number [llength $touched($class)]
+    incr total $number
+    set message [count_of $number instance]
+    if {$number > 0} {
+      append message " ([some_names [lsort $touched($class)]])"
+    }
+    puts "info check_revc_budget_$class $message"
+  }
+  if {[dict size $added_masters] > 0} {
+    set counts {}
+    dict for {master number} $added_masters {
+      lappend counts "$number $master"
+    }
+    puts "info check_revc_budget_added_masters [join [lsort -dictionary $counts] {, }]"
+    set message "[dict get $added_groups u_bpm_mask.] named u_bpm_mask.*, [dict get $added_groups revc_] named revc_*, [dict get $added_groups other] otherwise"
+    if {[dict get $added_groups other] > 0} {
+      append message " ([some_names [lsort $unnamed]])"
+    }
+    puts "info check_revc_budget_added_names $message"
+  }
+
+  # Judge the total against 3% of revision A's instances
+  judge {$total <= $budget} check_revc_budget_total \
+    "[count_of $total "touched instance"] against a budget of $budget (3% of revision A's 36558)"
+
+  # Judge the macros and the clock tree
+  # A clock-tree cell of revision B is one that read_def_components finds on
+  # its clock nets. New clock-tree cells count as added and are allowed.
+  set start_clock [dict get $start clock_cells]
+  set final_clock [dict get $final clock_cells]
+  set added_clock {}
+  foreach name $touched(added) {
+    if {[dict exists $final_clock $name]} {
+      lappend added_clock $name
+    }
+  }
+  puts "info check_revc_budget_clock_tree [dict size $start_clock] clock-tree cells on [dict get $start clock_nets] clock nets in revision B, [dict size $final_clock] on [dict get $final clock_nets] in revision C"
+  set message [count_of [llength $added_clock] "added clock-tree cell"]
+  if {[llength $added_clock] > 0} {
+    append message " ([some_names [lsort $added_clock]])"
+  }
+  puts "info check_revc_budget_clock_added $message"
+  set macro_hits {}
+  set clock_hits {}
+  foreach class {added resized moved removed} {
+    foreach name $touched($class) {
+      set side [expr {$class eq "added" ? $after : $before}]
+      if {[is_macro [lindex [dict get $side $name] 0]]} {
+        lappend macro_hits "$name $class"
+      }
+      if {$class ne "added" && [dict exists $start_clock $name]} {
+        lappend clock_hits "$name $class"
+      }
+    }
+  }
+  judge {[llength $macro_hits] == 0} check_revc_budget_macros \
+    "[count_of [llength $macro_hits] "touched macro"][expr {[llength $macro_hits] ? ": [some_names $macro_hits]" : ""}]"
+  judge {[llength $clock_hits] == 0} check_revc_budget_clock_tree \
+    "[count_of [llength $clock_hits] "removed, resized or moved clock-tree cell"] of revision B's [dict size $start_clock][expr {[llength $clock_hits] ? ": [some_names $clock_hits]" : ""}]"
+  return [list $total [llength $added_clock]]
+}
+
+set start_time [clock seconds]
+if {[llength $argv] != 2} {
+  puts "FAIL check_revc_budget usage: tclsh check_revc_budget.tcl START_DEF FINAL_DEF"
+  exit 1
+}
+if {[catch {count_touched {*}$argv} result]} {
+  puts "FAIL check_revc_budget could not run: $result"
+  exit 1
+}
+lassign $result total added_clock
+if {$failures > 0} {
+  puts "revc budget: $failures misses in [expr {[clock seconds] - $start_time}] s"
+  exit 1
+}
+puts "PASS check_revc_budget $total of $budget touched instances, $added_clock of them added clock-tree cells, no macro and no clock-tree cell of revision B among them, in [expr {[clock seconds] - $start_time}] s"
+exit 0
