@@ -431,7 +431,10 @@ write_db $out/3_place.odb
 # Step 4: hang the new clock pins on the clk tree
 # A clock gate goes on a tree net whose arrival, plus the gate's delay, comes
 # nearest the mean arrival of the registers that the mask talks to. The two
-# pipeline registers share one new leaf buffer, hung in the same way.
+# pipeline registers share one new leaf buffer, hung in the same way. Each
+# gate and the leaf buffer then stand beside the net's driver, because a long
+# wire on a tree net made every register behind it later, and moved the
+# orbit SRAM's clock advance from 0.470 to 0.522 ns.
 set arrivals {}
 set handle [open $env(ECO_REGISTER_ARRIVALS)]
 gets $handle
@@ -507,6 +510,9 @@ foreach sink $gate_sinks {
   }
   lassign $best net length arrival
   [$inst findITerm $pin] connect $net
+  set driver [[driver_of $net] getInst]
+  put_at $inst [location $driver]
+  dict set estimate [$inst getName] [location $driver]
   lappend touched_nets [$net getName]
   puts $clock_report [format "%s/%s\t%s\t%.4f\t%.3f\t%.1f\t%d" [$inst getName] $pin [$net getName] $arrival $delay $length \
     [load_count $net]]

@@ -53,6 +53,15 @@ reason = "The eight scan chains were stitched after placement in revision A, and
 [decks]
 extra_rules = false
 
+# The mask run, beside the twelve released runs that the design file names
+# The command allows twelve runs in a design file, so revision C's thirteenth
+# run, of the same patched bench, is an extra bench.
+[[extra_bench]]
+top = "fofb_engine_tb"
+files = ["build/revc/src/model/fofb_model_pkg.sv", "build/revc/src/tb/fofb_engine_tb.sv"]
+plusargs = ["+test=mask"]
+timescale = "1ns/1ps"
+
 # Activity for power from the bench's sustained workload
 [power]
 workload = "test=workload"
