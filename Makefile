@@ -62,6 +62,7 @@ include flow/handoff.mk
 include eco/eco.mk
 include eco/revc.mk
 include scripts/revb_checks.mk
+include scripts/revc_checks.mk
 include tests/survivors/survivors.mk
 include scripts/grade_checks.mk
 
@@ -187,7 +188,7 @@ define own_checks_run
 	    $(MAKE) --no-print-directory $$check > $(CHECKS)/own/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    grep -E "^(ok|FAIL|PASS|info metrics_|reset sim|metrics)" $(CHECKS)/own/$$check.log || tail -5 $(CHECKS)/own/$$check.log; \
 	done; \
-	OWN_CHECK_NAMES="$(OWN_CHECKS) $(REVB_OWN_CHECKS_ALL) $(GRADE_OWN_CHECKS)" tclsh scripts/pending_rows.tcl signoff/pending \
+	OWN_CHECK_NAMES="$(OWN_CHECKS) $(REVB_OWN_CHECKS_ALL) $(GRADE_OWN_CHECKS) $(REVC_OWN_CHECKS_ALL)" tclsh scripts/pending_rows.tcl signoff/pending \
 	    $(foreach check,$(1),$(CHECKS)/own/$(check).log) \
 	    || failed="$$failed pending"; \
 	if [ -n "$$failed" ]; then echo "FAIL: own checks$$failed"; exit 1; fi
@@ -267,6 +268,9 @@ CI_STEPS := bench mutants prove-survivors test-prove-survivors coverage synth pl
 ifeq ($(VARIANT),125)
 CI_STEPS := bench mutants coverage synth place check-placed equiv early
 endif
+ifeq ($(VARIANT),revc)
+CI_STEPS := bench mutants coverage synth equiv-synth
+endif
 CI_LOGS := $(BUILD)/ci
 
 ci-steps:
@@ -280,17 +284,19 @@ ci-steps:
 	if [ -n "$$failed" ]; then echo "FAIL: ci steps$$failed"; exit 1; fi
 	@echo "PASS: ci steps of $(CONFIG)"
 
-# Run revision A's steps and the grade's side by side, once revision A's
-# floorplan, which the grade's reads, is built
+# Run revision A's steps, the grade's and revision C's side by side, once
+# revision A's floorplan, which the grade's reads, is built
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory floorplan
 	@$(MAKE) --no-print-directory ci-steps > $(CI_LOGS)/revision_a.log 2>&1 & revision_a=$$!; \
 	$(MAKE) --no-print-directory VARIANT=125 ci-steps > $(CI_LOGS)/grade_125.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory VARIANT=revc ci-steps > $(CI_LOGS)/revision_c.log 2>&1 & revision_c=$$!; \
 	failed=""; \
 	wait $$revision_a || failed="$$failed revision_a"; \
 	wait $$grade || failed="$$failed grade_125"; \
-	for log in $(CI_LOGS)/revision_a.log $(CI_LOGS)/grade_125.log; do echo "ci: $$log"; cat $$log; done; \
+	wait $$revision_c || failed="$$failed revision_c"; \
+	for log in $(CI_LOGS)/revision_a.log $(CI_LOGS)/grade_125.log $(CI_LOGS)/revision_c.log; do echo "ci: $$log"; cat $$log; done; \
 	if [ -n "$$failed" ]; then echo "FAIL: ci of$$failed"; exit 1; fi
 	@echo "PASS: ci"
 
