@@ -132,3 +132,14 @@ $(REVC_GDS): $(REVC_DEF)
 .PHONY: signoff-revc
 signoff-revc: $(REVC_GDS) $(REVC_SYNTH)
 	signoff run -j 8 $(REVC_CONFIG) --out $(REVC_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
+
+# Picture of revision C, with the clock nets
+REVC_PICTURE := doc/layout_revc.png
+
+.PHONY: revc-picture
+revc-picture: $(REVC_PICTURE)
+
+$(REVC_PICTURE): $(REVC_DEF) flow/picture.tcl
+	LAYOUT_DEF=$(REVC_DEF) LAYOUT_IMAGE=$@ LAYOUT_IMAGE_WIDTH=640 LAYOUT_IMAGE_NETS=Clock \
+	    QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(REVC_DIR)/picture.log 2>&1 \
+	    || { tail -20 $(REVC_DIR)/picture.log; echo "FAIL: revision C picture"; exit 1; }

@@ -1,0 +1,58 @@
+Sign-off of revision C
+======================
+
+Revision C was signed off on the build of ``187f0d7`` (``make revc``, with
+the testbench and model patches of ``6321239``, which change no layout), in
+``build/revc``, with ``signoff run -j 8 signoff/fofb_engine_revc.toml``.
+
+First whole run
+---------------
+
+Every check but ``record`` passed. ``record`` had no row of revision C in
+``runs/signoff.csv`` to compare with::
+
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for fofb_engine_revc: run once with --record, and commit it
+  SIGNOFF FAIL fofb_engine_revc (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision C
+   * - Setup, slow corner (functional / shift)
+     - +0.702 / +7.593 ns
+   * - Hold, fast corner (functional / shift)
+     - +0.030 / +0.030 ns
+   * - Hold, slow corner
+     - +0.177 ns
+   * - Clock slew
+     - 99.1 ps
+   * - Sample and latency
+     - 1,523 and 621 cycles
+   * - Power on the workload
+     - 20.76 mW
+   * - Static IR drop
+     - 0.157%
+   * - Cells synthesized (patched RTL), placed
+     - 29,600 (28,739 without buffers and ties), 37,208
+   * - Utilization
+     - 57.1%
+   * - Frozen items against revision B's DEF
+     - ports, pins, pin order and outline unchanged (4 of 4)
+   * - Cells added, removed, resized, moved (sign-off's count)
+     - 658, 0, 0, 0
+   * - Mutants
+     - 96.7% of 30 and 90.0% of 20; survivors 24 and 95 as in revision A,
+       and 100 (``fofb_state_arbiter.sv:103``, revision A's logic)
+   * - ``rtl``
+     - 303 of 20,615 compare points rest on 20,000 random cycles
+       (the corrector's split products); the project's ``equiv-revc``
+       proves the final netlist equal to the patched RTL in full
+
+Earlier runs on this build folder were stopped and do not count. A run with
+``--only logic,timing,layout,decks`` on the first ECO build failed
+``clocks`` with 398 ps of clock slew behind the mask's clock gates at the
+typical corner (run record "Revision C ECO"), and a whole run on the second
+build was stopped when the own metrics found the orbit SRAM out of its
+window.
