@@ -342,7 +342,7 @@ has not yet been made is marked open.
        at its link nearest the new flops, and no ``clk`` chain may exceed 943
        flops.
      - the ECO's stitching report (four chains of 914 or 915 flops on the
-       build of ``712da9a``); the own checks ``check-revc-chains`` and
+       build of ``187f0d7``); the own checks ``check-revc-chains`` and
        ``scan-shift-revc`` through every chain of revision C
    * - R23
      - Moving coefficient SRAMs 1 and 5 back into the 0.3 to 0.5 ns window
