@@ -45,3 +45,18 @@ fofb_engine_revb,setup_slack_ns,1.56328
 fofb_engine_revb,synth_cells,36550
 fofb_engine_revb,timed_endpoints,26539
 fofb_engine_revb,wire_length_um,2.46116e+06
+fofb_engine_revc,bench_latency_cycles,621
+fofb_engine_revc,bench_sample_cycles,1523
+fofb_engine_revc,cell_area_um2,693264
+fofb_engine_revc,core_area_um2,2.99196e+06
+fofb_engine_revc,die_area_um2,3.02154e+06
+fofb_engine_revc,excepted_endpoints,342
+fofb_engine_revc,exceptions,18
+fofb_engine_revc,hold_slack_ns,0.030378
+fofb_engine_revc,max_delays_ns,9.708
+fofb_engine_revc,period_ns,9.708
+fofb_engine_revc,power_mw,20.7562
+fofb_engine_revc,setup_slack_ns,0.702191
+fofb_engine_revc,synth_cells,29600
+fofb_engine_revc,timed_endpoints,27305
+fofb_engine_revc,wire_length_um,2.58748e+06

@@ -56,3 +56,16 @@ Earlier runs on this build folder were stopped and do not count. A run with
 typical corner (run record "Revision C ECO"), and a whole run on the second
 build was stopped when the own metrics found the orbit SRAM out of its
 window.
+
+Recording run
+-------------
+
+A second whole run on the same build, ``signoff run -j 8
+signoff/fofb_engine_revc.toml --record``, wrote revision C's 15 figures to
+``runs/signoff.csv`` and gave the verdict::
+
+  N/A   record       15 figures were written to runs/signoff.csv, not compared
+  SIGNOFF PASS fofb_engine_revc: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its figures equal those of the first run above. No run with the release bars
+has been made on revision C.
