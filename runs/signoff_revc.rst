@@ -69,3 +69,13 @@ signoff/fofb_engine_revc.toml --record``, wrote revision C's 15 figures to
 
 Its figures equal those of the first run above. No run with the release bars
 has been made on revision C.
+
+The build was not quiet during the recording run. ``make revc-picture`` at
+15:44 found ``eco/revc.mk`` changed (its picture rule was added), so it ran
+the ECO again and rewrote ``build/revc/final.def`` while the run was
+reading the layout. The ECO repeats exactly: the DEF that it wrote has the
+same sha256 (``f92e8d9b...``) as the one before, and the 32 inputs that the
+two runs' reports list, DEF, GDS and netlists among them, are equal. A later
+``make revc`` wrote the GDS again from the same DEF, and its sha256 differs
+from the one that the runs read (``6302d72e...``). That GDS was not compared
+further, and no sign-off run has read it.
