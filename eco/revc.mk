@@ -134,7 +134,7 @@ signoff-revc: $(REVC_GDS) $(REVC_SYNTH)
 	signoff run -j 8 $(REVC_CONFIG) --out $(REVC_SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 
 # Picture of revision C, with the clock nets
-REVC_PICTURE := doc/layout_revc.png
+REVC_PICTURE := doc/layout_revision_c.png
 
 .PHONY: revc-picture
 revc-picture: $(REVC_PICTURE)
