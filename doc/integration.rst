@@ -903,4 +903,5 @@ word must still arrive in its place in the stream with its right plane and
 index, or the sample stays incomplete and the next tick abandons it, as in
 revisions A and B. The core reset clears the mask with ``CONTROL.ENABLE``,
 and the fabric reset leaves it. The interface description gives the register
-map.
+map. Take revision C's views from ``build/handoff/revision_c`` (``make
+handoff-c``), with revision B's constraints.

@@ -1,7 +1,8 @@
 # Hand-off views
 
-.PHONY: handoff handoff-a handoff-b handoff-125 handoff-views-a handoff-views-b handoff-views-125 handoff-check-a \
-        handoff-check-b handoff-check-125 handoff-inputs-125 test-handoff-check test-handoff-footprint
+.PHONY: handoff handoff-a handoff-b handoff-125 handoff-c handoff-views-a handoff-views-b handoff-views-125 handoff-views-c \
+        handoff-check-a handoff-check-b handoff-check-125 handoff-check-c handoff-inputs-125 handoff-inputs-c \
+        test-handoff-check test-handoff-footprint
 
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -34,6 +35,14 @@ HANDOFF_LAYOUT_125 = $(GRADE_BUILD)/pnr
 HANDOFF_SDC_125_func = constraints/$(TOP)_125_func.sdc
 HANDOFF_SDC_125_shift = constraints/$(TOP)_125_shift.sdc
 HANDOFF_REPORT_125 ?= $(GRADE_BUILD)/signoff_full/report.json
+
+# Revision C's folder is named here for the same reason, and it takes
+# revision B's constraints.
+REVC_BUILD := build/revc
+HANDOFF_LAYOUT_c = $(REVC_BUILD)
+HANDOFF_SDC_c_func = constraints/$(TOP)_revb_func.sdc
+HANDOFF_SDC_c_shift = constraints/$(TOP)_revb_shift.sdc
+HANDOFF_REPORT_c ?= $(REVC_BUILD)/signoff/report.json
 
 HANDOFF_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -173,6 +182,7 @@ endef
 $(eval $(call handoff_revision,a))
 $(eval $(call handoff_revision,b))
 $(eval $(call handoff_revision,125))
+$(eval $(call handoff_revision,c))
 
 # The layout flow builds revision A's inputs
 $(HANDOFF_WORK)/revision_a/stamps/abstract.sha256: $(FINAL_DB)
@@ -198,7 +208,23 @@ $(HANDOFF_WORK)/revision_125/check/footprint.pass: $(HANDOFF_WORK)/revision_125/
 
 handoff-check-125: $(HANDOFF_WORK)/revision_125/check/footprint.pass
 
-handoff: handoff-a handoff-b handoff-125
+# Revision C's layout comes from make revc, which this file does not run
+$(foreach stamp,abstract spef gds,$(HANDOFF_WORK)/revision_c/stamps/$(stamp).sha256): | handoff-inputs-c
+
+handoff-inputs-c:
+	@for file in $(addprefix $(HANDOFF_LAYOUT_c)/final.,odb def gds); do \
+	    test -s $$file || { echo "FAIL: $$file is missing, build revision C with make revc"; exit 1; }; done
+
+# Hold revision C's abstract to revision A's outline and pins
+$(HANDOFF_WORK)/revision_c/stamps/footprint.sha256: $(HANDOFF_DIR)/revision_c/$(TOP).lef $(HANDOFF_FOOTPRINT) FORCE
+	$(call content_stamp,$(HANDOFF_DIR)/revision_c/$(TOP).lef $(HANDOFF_FOOTPRINT) scripts/check_handoff.tcl)
+
+$(HANDOFF_WORK)/revision_c/check/footprint.pass: $(HANDOFF_WORK)/revision_c/stamps/footprint.sha256
+	$(call handoff_check,c,footprint,CHECK_STEP=footprint HANDOFF_REFERENCE_LEF=$(HANDOFF_FOOTPRINT))
+
+handoff-check-c: $(HANDOFF_WORK)/revision_c/check/footprint.pass
+
+handoff: handoff-a handoff-b handoff-125 handoff-c
 
 # See the check fail on a model with one arc changed either way and on an SDC
 # with a shorter clock period
