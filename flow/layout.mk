@@ -138,10 +138,15 @@ signoff: $(FINAL_GDS)
 	    $(MAKE) --no-print-directory own-checks-revb || failed="$$failed own-checks-revb"; \
 	    $(MAKE) --no-print-directory test-revb-checks || failed="$$failed test-revb-checks"; \
 	else failed="$$failed revb"; fi; \
+	if $(MAKE) --no-print-directory revc; then \
+	    signoff run -j 4 $(REVC_CONFIG) --out $(REVC_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff-revc"; \
+	    $(MAKE) --no-print-directory own-checks-revc || failed="$$failed own-checks-revc"; \
+	    $(MAKE) --no-print-directory test-revc-checks test-equiv-revc || failed="$$failed test-revc-checks"; \
+	else failed="$$failed revc"; fi; \
 	$(MAKE) --no-print-directory VARIANT=125 signoff-grade SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed grade_125"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
-	@echo "PASS: both revisions and the grade signed off, own checks and hand-off views pass"
+	@echo "PASS: revisions A, B and C and the grade signed off, own checks and hand-off views pass"
 
 # Build a variant to GDS, shift its chains, sign it off and run its own checks
 signoff-grade: $(FINAL_GDS)
