@@ -144,7 +144,7 @@ test-revc-checks:
 	tclsh tests/cases/revb_checks/spoil_def.tcl moved_macro $(REVC_CHECK_DEF) $(REVC_TESTS)/moved_macro.def
 	tclsh tests/cases/revb_checks/spoil_def.tcl extra_buffers $(REVC_CHECK_DEF) $(REVC_TESTS)/extra_buffers.def
 	tclsh tests/cases/revb_checks/spoil_def.tcl resized_clock_buffer $(REVC_CHECK_DEF) $(REVC_TESTS)/resized_clock_buffer.def
-	$(revc_spoil) added_clock_gates $(REVC_CHECK_DEF) $(REVC_TESTS)/added_clock_gates.def
+	$(revc_spoil) added_clock_gates $(REVC_START_DEF) $(REVC_TESTS)/added_clock_gates.def
 	$(revc_spoil) changed_strap $(REVC_CHECK_DEF) $(REVC_TESTS)/changed_strap.def
 	$(revc_spoil) nine_loads $(REVC_CHECK_DEF) $(REVC_TESTS)/nine_loads.def
 	$(revc_spoil) long_chain $(REVC_CHECK_CHAINS) $(REVC_TESTS)/long_chain.tsv
@@ -161,7 +161,7 @@ test-revc-checks:
 	$(call revc_expect_fail,the budget check on a moved SRAM,budget_moved_macro, \
 	    tclsh scripts/check_revc_budget.tcl $(REVC_START_DEF) $(REVC_TESTS)/moved_macro.def, \
 	    check_revc_budget_macros,check_revc_budget_total check_revc_budget_clock_tree)
-	@echo "test: the budget check on 18 added clock gates, which it must pass"
+	@echo "test: the budget check on revision B with 18 clock gates added, which it must pass"
 	@tclsh scripts/check_revc_budget.tcl $(REVC_START_DEF) $(REVC_TESTS)/added_clock_gates.def > $(REVC_TESTS)/budget_added_clock_gates.log 2>&1 \
 	    || { grep -E "^FAIL" $(REVC_TESTS)/budget_added_clock_gates.log; echo "FAIL: the budget check refused added clock gates"; exit 1; }
 	@grep -E "^(info check_revc_budget_clock_added|PASS)" $(REVC_TESTS)/budget_added_clock_gates.log
