@@ -20,7 +20,8 @@ REVB_MAX_ROUNDS ?= 4
 # Instance budget: 3% of revision A's 36,558 instances less fill
 REVB_BUDGET := 1096
 
-REVB_SCRIPTS := eco/eco.mk flow/signoff_views.tcl eco/revb_rounds.sh eco/revb_extract.tcl eco/revb_timing.tcl eco/revb_misses.tcl eco/revb_round.tcl
+REVB_SCRIPTS := eco/eco.mk flow/signoff_views.tcl eco/revb_rounds.sh eco/revb_extract.tcl eco/revb_timing.tcl eco/revb_misses.tcl eco/revb_round.tcl \
+    eco/route_changed.tcl
 
 .PHONY: revb
 
@@ -49,12 +50,7 @@ $(REVB_DB) $(REVB_DEF) $(REVB_NETLIST) &: $(STAMPS)/revb.sha256
 
 # Merge the cell and SRAM layouts into revision B
 $(REVB_GDS): $(REVB_DEF)
-	@echo "revb: gds from $(REVB_DEF)"
-	klayout -zz -r flow/gds.py -rd def_file=$(REVB_DEF) -rd out_file=$@ -rd top=$(TOP) \
-	    -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > $(REVB_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(REVB_DIR)/gds.log; echo "FAIL: revision B gds, see $(REVB_DIR)/gds.log"; rm -f $@; exit 1; }
-	@grep "^gds: wrote" $(REVB_DIR)/gds.log
+	$(call gds_merge,$(REVB_DEF),$(REVB_DIR),revb)
 
 # Own checks of revision B that revision A also has
 .PHONY: scan-shift-revb reset-sim-revb metrics-revb

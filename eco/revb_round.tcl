@@ -9,6 +9,7 @@ foreach name {ROUND_DB ROUND_MISSES ROUND_OUT ROUND_NUMBER PDK_ROOT FLOW_HOME} {
 set out $env(ROUND_OUT)
 set round $env(ROUND_NUMBER)
 file mkdir $out/reports
+source eco/route_changed.tcl
 
 # Read the views and the last round's database
 set platform_dir $env(FLOW_HOME)/platforms/ihp-sg13g2
@@ -178,39 +179,10 @@ foreach inst [$block getInsts] {
 
 # Route only the nets whose pins changed or moved
 set touched_nets [lsort -unique $touched_nets]
-foreach net_name $touched_nets {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental
-set_thread_count 8
-detailed_route -output_drc $out/reports/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-set_thread_count 4
-set violations 0
-if {[file exists $out/reports/drc.rpt]} {
-  set handle [open $out/reports/drc.rpt]
-  set text [read $handle]
-  close $handle
-  set violations [regexp -all -line {^violation type:} $text]
-  if {$violations == 0 && [string trim $text] ne ""} {
-    puts "FAIL round: cannot read the violations in $out/reports/drc.rpt"
-    exit 1
-  }
-}
-if {$violations > 0} {
-  puts "FAIL round: detailed routing left $violations violations, see $out/reports/drc.rpt"
+if {[catch {route_changed_nets $block $touched_nets $out} message]} {
+  puts "FAIL round: $message"
   exit 1
 }
-check_antennas -report_file $out/reports/antennas.rpt
-
-# Fill and join the supplies
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
 
 # Count what the round touched
 # A cell counts as moved when it stands elsewhere or is turned, and fill

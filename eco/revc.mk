@@ -121,12 +121,7 @@ $(REVC_DB) $(REVC_DEF) $(REVC_NETLIST) $(REVC_CHAINS) &: $(REVC_STAMPS)/eco.sha2
 
 # Merge the cell and SRAM layouts into revision C
 $(REVC_GDS): $(REVC_DEF)
-	@echo "revc: gds from $(REVC_DEF)"
-	klayout -zz -r flow/gds.py -rd def_file=$(REVC_DEF) -rd out_file=$@ -rd top=$(TOP) \
-	    -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > $(REVC_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(REVC_DIR)/gds.log; echo "FAIL: revision C gds, see $(REVC_DIR)/gds.log"; rm -f $@; exit 1; }
-	@grep "^gds: wrote" $(REVC_DIR)/gds.log
+	$(call gds_merge,$(REVC_DEF),$(REVC_DIR),revc)
 
 # Sign-off of revision C
 .PHONY: signoff-revc

@@ -8,6 +8,7 @@ foreach name {ECO_START_DB ECO_UNIT ECO_CLOCK_NETS ECO_REGISTER_ARRIVALS ECO_CHA
 }
 set out $env(ECO_OUT)
 file mkdir $out/reports
+source eco/route_changed.tcl
 
 # Settings
 set prefix u_bpm_mask
@@ -691,37 +692,9 @@ foreach name $added {
   }
 }
 set touched_nets [lsort -unique $touched_nets]
-foreach net_name $touched_nets {
-  set net [$block findNet $net_name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+if {[catch {route_changed_nets $block $touched_nets $out} message]} {
+  fail $message
 }
-global_route -end_incremental
-set_thread_count 8
-detailed_route -output_drc $out/reports/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-set_thread_count 4
-set violations 0
-if {[file exists $out/reports/drc.rpt]} {
-  set handle [open $out/reports/drc.rpt]
-  set text [read $handle]
-  close $handle
-  set violations [regexp -all -line {^violation type:} $text]
-  if {$violations == 0 && [string trim $text] ne ""} {
-    fail "cannot read the violations in $out/reports/drc.rpt"
-  }
-}
-if {$violations > 0} {
-  fail "detailed routing left $violations violations, see $out/reports/drc.rpt"
-}
-check_antennas -report_file $out/reports/antennas.rpt
-
-# Fill and join the supplies
-filler_placement {sg13g2_fill_2 sg13g2_fill_1}
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-check_placement -verbose
 
 # Count what the ECO touched
 set moved 0

@@ -91,13 +91,19 @@ gds: $(FINAL_GDS)
 $(LAYOUT_STAMPS)/gds.sha256: $(FINAL_DEF) FORCE
 	$(call content_stamp,$(FINAL_DEF) flow/gds.py $(GDS_LEFS) $(GDS_CELLS))
 
-$(FINAL_GDS): $(LAYOUT_STAMPS)/gds.sha256
-	@echo "layout: gds from $(FINAL_DEF)"
-	klayout -zz -r flow/gds.py -rd def_file=$(FINAL_DEF) -rd out_file=$@ -rd top=$(TOP) \
+# Merge the cell and SRAM layouts into the GDS of a DEF: $(1) DEF, $(2)
+# folder of the log, $(3) name in the messages
+define gds_merge
+	@echo "$(3): gds from $(1)"
+	klayout -zz -r flow/gds.py -rd def_file=$(1) -rd out_file=$@ -rd top=$(TOP) \
 	    -rd lyt=$(PLATFORM_DIR)/sg13g2.lyt -rd layer_map=$(PLATFORM_DIR)/sg13g2.map \
-	    -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > $(LAYOUT_DIR)/gds.log 2>&1 \
-	    || { tail -20 $(LAYOUT_DIR)/gds.log; echo "FAIL: gds, see $(LAYOUT_DIR)/gds.log"; rm -f $@; exit 1; }
-	@grep "^gds: wrote" $(LAYOUT_DIR)/gds.log
+	    -rd lefs="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > $(2)/gds.log 2>&1 \
+	    || { tail -20 $(2)/gds.log; echo "FAIL: $(3) gds, see $(2)/gds.log"; rm -f $@; exit 1; }
+	@grep "^gds: wrote" $(2)/gds.log
+endef
+
+$(FINAL_GDS): $(LAYOUT_STAMPS)/gds.sha256
+	$(call gds_merge,$(FINAL_DEF),$(LAYOUT_DIR),layout)
 
 # Shift through every chain of the final netlist
 SCAN_NETLIST ?= $(FINAL_NETLIST)

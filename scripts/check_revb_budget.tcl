@@ -13,78 +13,13 @@ proc count_touched {start_file final_file} {
   set after [dict get $final insts]
 
   # Count revision A's instances without fill
-  set counted 0
-  set fill 0
-  set macros 0
-  dict for {name fields} $before {
-    set master [lindex $fields 0]
-    if {[is_fill $master]} {
-      incr fill
-      continue
-    }
-    incr counted
-    if {[is_macro $master]} {
-      incr macros
-    }
-  }
-  if {$counted == 0 || $macros == 0} {
-    error "$start_file holds $counted instances besides fill and $macros macros"
-  }
+  lassign [start_counts $start_file $before] counted fill macros
   set budget [expr {int(floor(0.03 * $counted))}]
   puts "info check_revb_budget_start $counted instances besides fill ($macros macros, $fill fill cells left out)"
 
-  # Sort every changed instance into one class
-  # A resized instance counts as resized even if it also moved, so that each
-  # instance is counted once.
-  foreach class {added resized moved removed} {
-    set touched($class) {}
-  }
-  dict for {name fields} $before {
-    lassign $fields master status x y orient
-    if {[is_fill $master]} {
-      continue
-    }
-    if {![dict exists $after $name]} {
-      lappend touched(removed) $name
-      continue
-    }
-    lassign [dict get $after $name] new_master new_status new_x new_y new_orient
-    if {$new_master ne $master} {
-      lappend touched(resized) $name
-    } elseif {$new_x ne $x || $new_y ne $y || $new_orient ne $orient} {
-      lappend touched(moved) $name
-    }
-  }
-  set added_masters [dict create]
-  dict for {name fields} $after {
-    set master [lindex $fields 0]
-    if {[is_fill $master]} {
-      continue
-    }
-    if {![dict exists $before $name] || [is_fill [lindex [dict get $before $name] 0]]} {
-      lappend touched(added) $name
-      dict incr added_masters $master
-    }
-  }
-
-  # Report each class
-  set total 0
-  foreach class {added resized moved removed} {
-    set number [llength $touched($class)]
-    incr total $number
-    set message [count_of $number instance]
-    if {$number > 0} {
-      append message " ([some_names [lsort $touched($class)]])"
-    }
-    puts "info check_revb_budget_$class $message"
-  }
-  if {[dict size $added_masters] > 0} {
-    set counts {}
-    dict for {master number} $added_masters {
-      lappend counts "$number $master"
-    }
-    puts "info check_revb_budget_added_masters [join [lsort -dictionary $counts] {, }]"
-  }
+  # Sort every changed instance into one class and report each class
+  set touched [sort_touched $before $after]
+  set total [report_touched check_revb_budget $touched $after]
 
   # Judge the total against 3% of revision A's instances
   judge {$total <= $budget} check_revb_budget_total \
@@ -94,14 +29,10 @@ proc count_touched {start_file final_file} {
   set start_clock [dict get $start clock_cells]
   set final_clock [dict get $final clock_cells]
   puts "info check_revb_budget_clock_tree [dict size $start_clock] clock-tree cells on [dict get $start clock_nets] clock nets in revision A, [dict size $final_clock] on [dict get $final clock_nets] in revision B"
-  set macro_hits {}
+  set macro_hits [touched_macros $touched $before $after]
   set clock_hits {}
   foreach class {added resized moved removed} {
-    foreach name $touched($class) {
-      set side [expr {$class eq "added" ? $after : $before}]
-      if {[is_macro [lindex [dict get $side $name] 0]]} {
-        lappend macro_hits "$name $class"
-      }
+    foreach name [dict get $touched $class] {
       if {[dict exists $start_clock $name] || [dict exists $final_clock $name]} {
         lappend clock_hits "$name $class"
       }
