@@ -1,12 +1,17 @@
 # Proofs of the three surviving mutants
 
-if {[llength $argv] != 2 || [lindex $argv 0] ni {good bad}} {
-  puts "FAIL survivors usage: tclsh prove.tcl good|bad WORK_DIR"
+# The design file, revision A's by default, lists the RTL files from the
+# project's root, so that revision C's patched copies serve as well.
+if {[llength $argv] ni {2 3} || [lindex $argv 0] ni {good bad}} {
+  puts "FAIL survivors usage: tclsh prove.tcl good|bad WORK_DIR \[DESIGN_FILE\]"
   exit 1
 }
-lassign $argv mode work_dir
+lassign $argv mode work_dir design_file
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname $here]]
+if {$design_file eq ""} {
+  set design_file $root/design.json
+}
 file mkdir $work_dir
 set work_dir [file normalize $work_dir]
 
@@ -59,7 +64,10 @@ foreach tool {yosys sby yosys-abc yices-smt2 python3 timeout} {
 if {[catch {package require json} message]} {
   fail "no Tcl json package: $message"
 }
-set handle [open $root/design.json]
+if {![file readable $design_file]} {
+  fail "cannot read the design file $design_file"
+}
+set handle [open $design_file]
 set design_files [dict get [json::json2dict [read $handle]] files]
 close $handle
 
@@ -203,7 +211,7 @@ set failed {}
 set count 0
 foreach {name settings} $proofs {
   if {$mode eq "good"} {
-    set rtl_dir $root/rtl
+    set rtl_dir [file dirname $root/[lindex $design_files 0]]
     set base $work_dir/proof_$name
   } else {
     set rtl_dir [mutate $work_dir/bad_$name {*}[dict get $settings bad]]

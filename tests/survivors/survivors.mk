@@ -2,10 +2,15 @@
 
 SURVIVORS := $(or $(BUILD),build)/survivors
 
-.PHONY: prove-survivors test-prove-survivors
+.PHONY: prove-survivors prove-survivors-revc test-prove-survivors
 
 prove-survivors:
 	tclsh tests/survivors/prove.tcl good $(SURVIVORS)
+
+# The same proofs on revision C's patched RTL, whose mutation run leaves the
+# same three mutants alive, in files that its patch does not change
+prove-survivors-revc: $(REVC_SRC)/applied
+	tclsh tests/survivors/prove.tcl good $(REVC_DIR)/survivors $(REVC_DESIGN_FILE)
 
 # Each proof on a mutant that changes an output, which it must reject
 test-prove-survivors:
