@@ -269,7 +269,7 @@ ifeq ($(VARIANT),125)
 CI_STEPS := bench mutants coverage synth place check-placed equiv early
 endif
 ifeq ($(VARIANT),revc)
-CI_STEPS := bench mutants prove-survivors-revc coverage synth equiv-synth
+CI_STEPS := bench mutants prove-survivors-revc test-prove-survivors-revc coverage synth equiv-synth
 endif
 CI_LOGS := $(BUILD)/ci
 

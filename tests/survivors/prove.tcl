@@ -83,9 +83,21 @@ proc mutate {target file line old new} {
   set handle [open $path]
   set lines [split [read -nonewline $handle] "\n"]
   close $handle
+  # A patched copy, such as revision C's, may have moved the line: then the
+  # one line that reads the old text stands in for it
   set index [expr {$line - 1}]
   if {[string trim [lindex $lines $index]] ne $old} {
-    fail "$file:$line does not read '$old'"
+    set found {}
+    for {set at 0} {$at < [llength $lines]} {incr at} {
+      if {[string trim [lindex $lines $at]] eq $old} {
+        lappend found $at
+      }
+    }
+    if {[llength $found] != 1} {
+      fail "$file:$line does not read '$old', and [llength $found] other lines do"
+    }
+    set index [lindex $found 0]
+    puts "survivors: $file line $line moved to [expr {$index + 1}] in this copy"
   }
   lset lines $index [string map [list $old $new] [lindex $lines $index]]
   set handle [open $path w]
