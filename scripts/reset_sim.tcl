@@ -25,106 +25,30 @@ if {![string match "*{files}*{top}*" $env(SIM_FOUR_STATE)]} {
 set script_dir [file dirname [file normalize [info script]]]
 set root [file dirname $script_dir]
 set bench $script_dir/reset_sim_tb.sv
-set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set cell_models [list $kit/sg13g2_stdcell/verilog/sg13g2_udp.v $kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v]
-set sram_dir $kit/sg13g2_sram/verilog
-foreach file [concat $bench $cell_models] {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
+if {![file readable $bench]} {
+  fail "cannot read $bench"
+}
+if {[catch {source $script_dir/sim_sources.tcl} message]} {
+  fail "cannot load the simulation sources' procedures: $message"
 }
 file mkdir $work_dir
 
-# Read the defines
-set defines {}
-if {[info exists env(RTL_DEFINES)]} {
-  set defines [regexp -all -inline {\S+} $env(RTL_DEFINES)]
-}
-
-# Read the design's files
-if {$source eq "rtl"} {
-  if {[catch {package require json} message]} {
-    fail "no Tcl json package: $message"
-  }
-  set design_file $root/design.json
-  if {[info exists env(DESIGN_FILE)] && $env(DESIGN_FILE) ne ""} {
-    set design_file [file normalize $env(DESIGN_FILE)]
-  }
-  if {[catch {
-    set handle [open $design_file]
-    set design [json::json2dict [read $handle]]
-    close $handle
-    set design_files {}
-    foreach file [dict get $design files] {
-      lappend design_files $root/$file
-    }
-    set design_defines {}
-    if {[dict exists $design defines] && [dict get $design defines] ne "null"} {
-      set design_defines [dict get $design defines]
-    }
-  } message]} {
-    fail "cannot read the file list of $design_file: $message"
-  }
-
-  # Stop when RTL_DEFINES and the design file disagree, because the RTL
-  # would then be simulated as another part than the file describes
-  if {$defines ne $design_defines} {
-    fail "RTL_DEFINES gives '$defines', [file tail $design_file] gives '$design_defines'"
-  }
-} else {
-  set design_files [list [file normalize $source]]
-}
-set text {}
-foreach file $design_files {
-  if {![file readable $file]} {
-    fail "cannot read $file"
-  }
-  set handle [open $file]
-  append text [read $handle]
-  close $handle
+# Read the design's files and find a model for every kit cell and SRAM
+if {[catch {
+  lassign [sim_design_sources $root $source] design_files defines
+  lassign [sim_models $env(PDK_ROOT)/ihp-sg13g2/libs.ref $design_files] cell_types models
+} message]} {
+  fail $message
 }
 puts "reset sim: $name from [llength $design_files] files"
 if {[llength $defines] > 0} {
   puts "reset sim: defines [join $defines]"
 }
-
-# Find a model for every kit cell and SRAM
-set handle [open [lindex $cell_models 1]]
-set known [dict create]
-foreach {match cell} [regexp -all -inline -line {^\s*module\s+(\w+)} [read $handle]] {
-  dict set known $cell 1
-}
-close $handle
-set cells [dict create]
-foreach {match cell} [regexp -all -inline -line {^\s*(sg13g2_\w+|RM_IHPSG13_\w+)\s} $text] {
-  dict incr cells $cell
-}
-set srams {}
-foreach cell [lsort [dict keys $cells]] {
-  if {[string match RM_IHPSG13_* $cell]} {
-    if {![file readable $sram_dir/$cell.v]} {
-      fail "no model for $cell in $sram_dir"
-    }
-    lappend srams $sram_dir/$cell.v
-  } elseif {![dict exists $known $cell]} {
-    fail "no model for $cell in the kit's cell models"
-  }
-}
-if {[llength $srams] != 3} {
-  fail "found [llength $srams] SRAM types, not 3"
-}
-puts "reset sim: [dict size $cells] kit cell and SRAM types, each with a model"
+puts "reset sim: $cell_types kit cell and SRAM types, each with a model"
 
 # Write the file list
-# The kit's SRAM models hold their function under FUNCTIONAL.
 set list_file $work_dir/files.f
-set handle [open $list_file w]
-puts $handle "+define+FUNCTIONAL"
-foreach define $defines {
-  puts $handle "+define+$define"
-}
-puts $handle [join [concat $cell_models $sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v $srams $design_files $bench] "\n"]
-close $handle
+sim_file_list $list_file $defines [concat $models $design_files $bench]
 
 # Run the simulation
 set command [string map [list "{files}" $list_file "{top}" reset_sim_tb] $env(SIM_FOUR_STATE)]

@@ -28,9 +28,9 @@ REVC_STA := openroad -no_init -no_splash -exit -threads 4
 REVC_EQUIV_TEST_NETLIST ?= $(REVC_CHECK_NETLIST)
 
 REVC_OWN_CHECKS_ALL := check-revc-budget check-revc-macros check-revc-chains scan-shift-revc \
-    reset-sim-revc-rtl reset-sim-revc metrics-revc equiv-revc
+    reset-sim-revc-rtl reset-sim-revc bench-mask-revc metrics-revc equiv-revc
 
-.PHONY: $(REVC_OWN_CHECKS_ALL) own-checks-revc test-revc-checks test-equiv-revc
+.PHONY: $(REVC_OWN_CHECKS_ALL) own-checks-revc test-revc-checks test-equiv-revc test-bench-mask-revc
 
 # Run one check into its log and show its verdict: $(1) log, $(2) command
 define revc_check
@@ -76,6 +76,33 @@ reset-sim-revc-rtl:
 
 reset-sim-revc:
 	RTL_DEFINES= $(RESET_SIM) revc $(REVC_CHECK_NETLIST) $(REVC_CHECKS_DIR)/reset_sim/final
+
+# The mask run of the patched testbench on the patched RTL, the
+# resynthesized netlist and the final netlist, four-state
+# Sign-off's gate simulation runs the twelve released runs on both netlists,
+# and its extra bench runs the mask run on the RTL for coverage and mutants
+# only, so this check runs the mask run on all three.
+REVC_BENCH_FILES := $(REVC_SRC)/model/fofb_model_pkg.sv $(REVC_SRC)/tb/fofb_engine_tb.sv
+REVC_BENCH_RUN = SIM_FOUR_STATE="$(SIM_FOUR_STATE)" BENCH_TOP=fofb_engine_tb BENCH_FILES="$(REVC_BENCH_FILES)" \
+    tclsh scripts/bench_run.tcl
+
+bench-mask-revc:
+	@RTL_DEFINES= DESIGN_FILE=$(REVC_DESIGN_FILE) $(REVC_BENCH_RUN) mask_revc_rtl rtl $(REVC_CHECKS_DIR)/bench_mask/rtl +test=mask
+	@$(REVC_BENCH_RUN) mask_revc_synth $(REVC_SYNTH) $(REVC_CHECKS_DIR)/bench_mask/synth +test=mask
+	@$(REVC_BENCH_RUN) mask_revc_final $(REVC_CHECK_NETLIST) $(REVC_CHECKS_DIR)/bench_mask/final +test=mask
+
+# See the mask run fail on revision B's final netlist, which has no mask
+test-bench-mask-revc:
+	@mkdir -p $(REVC_TESTS)
+	@echo "test: the mask run on revision B's final netlist"
+	@if $(REVC_BENCH_RUN) mask_revb_final $(REVB_NETLIST) $(REVC_TESTS)/bench_mask_revb +test=mask \
+	    > $(REVC_TESTS)/bench_mask_revb.log 2>&1; then \
+	    cat $(REVC_TESTS)/bench_mask_revb.log; echo "FAIL: the mask run passed a netlist without the mask"; exit 1; fi
+	@grep -E "^FAIL" $(REVC_TESTS)/bench_mask_revb.log
+	@grep -q -E "^FAIL bench_run_mask_revb_final (the simulator ended|[0-9]+ lines with an error|the bench gave no)" \
+	    $(REVC_TESTS)/bench_mask_revb.log || { echo "FAIL: the mask run failed for another reason"; exit 1; }
+	@grep -E "BENCH FAIL|ID " $(REVC_TESTS)/bench_mask_revb/bench.log | head -3
+	@echo "PASS: the mask run rejects revision B's netlist"
 
 # Layout metrics and the clock nets whose loads changed
 # The keys are renamed metrics_revc_..., so that they stay apart from
@@ -139,7 +166,7 @@ endef
 revc_spoil = tclsh tests/cases/revc_checks/spoil.tcl
 
 # Build the bad inputs from revision C's layout, chains and netlist
-test-revc-checks:
+test-revc-checks: test-bench-mask-revc
 	@mkdir -p $(REVC_TESTS) && rm -rf $(REVC_TESTS)/own
 	tclsh tests/cases/revb_checks/spoil_def.tcl moved_macro $(REVC_CHECK_DEF) $(REVC_TESTS)/moved_macro.def
 	tclsh tests/cases/revb_checks/spoil_def.tcl extra_buffers $(REVC_CHECK_DEF) $(REVC_TESTS)/extra_buffers.def
