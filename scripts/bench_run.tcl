@@ -6,7 +6,7 @@ if {[llength $argv] < 4} {
 }
 set argv [lassign $argv name source work_dir]
 set plusargs $argv
-set key bench_run_$name
+set key bench_$name
 
 proc fail {message} {
   global key

@@ -90,6 +90,7 @@ bench-mask-revc:
 	@RTL_DEFINES= DESIGN_FILE=$(REVC_DESIGN_FILE) $(REVC_BENCH_RUN) mask_revc_rtl rtl $(REVC_CHECKS_DIR)/bench_mask/rtl +test=mask
 	@$(REVC_BENCH_RUN) mask_revc_synth $(REVC_SYNTH) $(REVC_CHECKS_DIR)/bench_mask/synth +test=mask
 	@$(REVC_BENCH_RUN) mask_revc_final $(REVC_CHECK_NETLIST) $(REVC_CHECKS_DIR)/bench_mask/final +test=mask
+	@echo "PASS bench_mask_revc the mask run passes on the patched RTL and on both netlists"
 
 # See the mask run fail on revision B's final netlist, which has no mask
 test-bench-mask-revc:
@@ -99,7 +100,7 @@ test-bench-mask-revc:
 	    > $(REVC_TESTS)/bench_mask_revb.log 2>&1; then \
 	    cat $(REVC_TESTS)/bench_mask_revb.log; echo "FAIL: the mask run passed a netlist without the mask"; exit 1; fi
 	@grep -E "^FAIL" $(REVC_TESTS)/bench_mask_revb.log
-	@grep -q -E "^FAIL bench_run_mask_revb_final (the simulator ended|[0-9]+ lines with an error|the bench gave no)" \
+	@grep -q -E "^FAIL bench_mask_revb_final (the simulator ended|[0-9]+ lines with an error|the bench gave no)" \
 	    $(REVC_TESTS)/bench_mask_revb.log || { echo "FAIL: the mask run failed for another reason"; exit 1; }
 	@grep -E "BENCH FAIL|ID " $(REVC_TESTS)/bench_mask_revb/bench.log | head -3
 	@echo "PASS: the mask run rejects revision B's netlist"
