@@ -79,3 +79,29 @@ two runs' reports list, DEF, GDS and netlists among them, are equal. A later
 ``make revc`` wrote the GDS again from the same DEF, and its sha256 differs
 from the one that the runs read (``6302d72e...``). That GDS was not compared
 further, and no sign-off run has read it.
+
+Mask run on the netlists
+------------------------
+
+Sign-off's ``gatesim`` runs the twelve released runs on the resynthesized
+netlist and on the final netlist, and its extra bench runs ``test=mask`` on
+the patched RTL only, for ``coverage`` and ``mutants``; the ``bench`` and
+``gatesim`` items list no mask run. The own check ``bench-mask-revc``
+(``scripts/bench_run.tcl``, added in ``31cabee``) therefore runs the mask run
+four-state in the simulator, with the kit's cell and SRAM models, on all
+three. On the build of ``187f0d7`` (final DEF ``f92e8d9b...``), with the
+scripts of ``c6357a7``::
+
+  PASS bench_mask_revc_rtl BENCH PASS in 2 s
+  PASS bench_mask_revc_synth BENCH PASS in 8 s
+  PASS bench_mask_revc_final BENCH PASS in 10 s
+  PASS bench_mask_revc the mask run passes on the patched RTL and on both netlists
+
+On the final netlist the run reports the same samples as on the RTL: 1,522
+or 1,523 cycles from tick to idle, the racing BPMs split 4 and 3 between the
+old and the new bit, the misnumbered disabled word dropped and the sample
+abandoned, and the access at the core reset's release answered with ERROR (``hresp`` 1), as on the RTL. On revision
+B's final netlist, which has no mask, the same run fails at once
+(``test-bench-mask-revc``)::
+
+  FAIL bench_mask_revb_final the simulator ended with child process exited abnormally after 5 s, first error: [63300] ERROR ID read 46424531
