@@ -319,7 +319,8 @@ has not yet been made is marked open.
        interface and the integration notes say that the mask covers wrong
        readings and that a disabled BPM's word must still arrive in its place
        with its right plane and index.
-     - bench run ``test=mask`` of revision C: a disabled BPM with a
+     - bench run ``test=mask`` of revision C, on the patched RTL and on
+       both netlists (own check ``bench-mask-revc``): a disabled BPM with a
        misnumbered word, the sample abandoned and the counters as in revision
        A, then a good sample checked against the model
    * - R21
@@ -330,7 +331,8 @@ has not yet been made is marked open.
      - The core reset also clears ``CONTROL.ENABLE``, so no sample starts
        until software writes the registers again. The specification states
        this in the resets table of revision C.
-     - bench run ``test=mask`` of revision C: a core reset in mid-sample
+     - bench run ``test=mask`` of revision C, on the patched RTL and on
+       both netlists (own check ``bench-mask-revc``): a core reset in mid-sample
        clears the mask and ``ENABLE``, no tick starts a sample until
        ``ENABLE`` is set, and a fabric reset alone leaves the mask
    * - R22
