@@ -500,6 +500,54 @@ copies of the grade's abstract:
 By hand, the step also failed on an abstract with a POLYGON in a pin, on a
 truncated abstract and on a missing reference.
 
+Revision C
+----------
+
+Revision C's views are written by the same rules into
+``build/handoff/revision_c``, from ``build/revc`` (its final database, DEF,
+netlist and GDS), revision B's constraints and the report of revision C's
+sign-off in ``build/revc/signoff``. ``make handoff-c`` runs it alone, and
+``make handoff`` runs it with the others. Like the grade's, its read-back
+has the ``footprint`` step, which holds its abstract to revision A's SIZE
+and to every pin's direction, use, layer and rectangles.
+
+The figures below come from the release 1.2 run of ``cad9ced`` (run record
+"Release 1.2 run"). All 64 checks passed. Timed with revision B's
+constraints, the hand-off views give these worst slacks in ns, each within
+1.5 ps of sign-off's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup, func
+     - Hold, func
+     - Setup, shift
+     - Hold, shift
+   * - slow
+     - 0.7022
+     - 0.1766
+     - 7.5935
+     - 0.1766
+   * - typical
+     - 2.7616
+     - 0.0868
+     - 8.4676
+     - 0.0868
+   * - fast
+     - 3.4170
+     - 0.0304
+     - 8.9468
+     - 0.0304
+
+Every port slack of the six models agreed with flat timing within 3.4 ps
+(``bpm_valid`` setup in the slow shift model), and the footprint step found
+190 pins and 386 shapes, each on the layer and in the place of revision A's
+abstract, and the same size, 2,054.88 x 1,470.42 um. The sessions took as
+long as revision B's: the abstract 1 s, extraction 15 s, each SDC 30 to 32 s,
+each model 1 to 2 s, each timing and flat session of the check 10 to 13 s,
+the view check 8 s and the footprint step 1 s.
+
 Run times
 ---------
 

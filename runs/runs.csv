@@ -37,3 +37,4 @@ signoff_grade_first,d7620cd,sign-off,0.265,0.000,0.067,0,0,,,"grade fofb_engine_
 signoff_grade_candidate,fb5a4a1,sign-off,0.134,0.000,0.028,0,0,720916,38285,"grade on a quiet build with --record after SAMPLE_CYCLES counts the tick's pin register: SIGNOFF PASS (30 passed), 1,527 / 623 cycles (12,216 ns), 28.78 mW, IR 0.175%; metrics-125 fails on clk skew 0.343 ns and coefficient SRAMs 2 and 3 (0.560, 0.597 ns)"
 release_1_1,8c5db53,sign-off,0.141,0.000,0.033,0,0,720603,38277,"make signoff --release from a clean checkout, 5,164 s: revision A PASS (30 passed), netlist and DEF byte-identical to release 1.0.1; revision B FAIL on frozen alone (tool row); grade fofb_engine_125 PASS (31 passed), 1,527 / 623 cycles, 28.74 mW; metrics, metrics-revb and metrics-125 fail on their listed misses; every hand-off view reads back. Figures are the grade's"
 signoff_revc_record,187f0d7,sign-off,0.702,0.000,0.030,0,0,693260,37208,"revision C on its build with --record: SIGNOFF PASS (30 passed), 658 of 1,096 instances added, 1,523 / 621 cycles, 20.76 mW, IR 0.157%; metrics-revc fails on coefficient SRAMs 1 and 5 (0.511, 0.513 ns) as listed"
+release_1_2,cad9ced,sign-off,0.702,0.000,0.030,0,0,693264,37208,"make signoff --release from a clean checkout, 8,587 s: revision A PASS (30 passed), netlist and DEF byte-identical to release 1.1; revision B FAIL on frozen alone (tool row); revision C PASS (31 passed), DEF f92e8d9b... as recorded, 658 of 1,096 added; grade PASS (31 passed), DEF as release 1.1; metrics, metrics-revb, metrics-revc and metrics-125 fail on their listed misses; every hand-off view reads back. Figures are revision C's"
