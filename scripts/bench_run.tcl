@@ -16,13 +16,13 @@ proc fail {message} {
 
 # Check the inputs
 # BENCH_FILES are the model and testbench files, BENCH_TOP the bench's top.
-foreach variable {SIM_FOUR_STATE PDK_ROOT BENCH_FILES BENCH_TOP} {
-  if {![info exists env($variable)] || $env($variable) eq ""} {
-    fail "environment variable $variable is not set"
-  }
+set script_dir [file dirname [file normalize [info script]]]
+set root [file dirname $script_dir]
+if {[catch {source $script_dir/sim_sources.tcl} message]} {
+  fail "cannot load the simulation sources' procedures: $message"
 }
-if {![string match "*{files}*{top}*" $env(SIM_FOUR_STATE)]} {
-  fail "SIM_FOUR_STATE has no {files} and {top} to fill in"
+if {[catch {sim_check_environment {BENCH_FILES BENCH_TOP}} message]} {
+  fail $message
 }
 foreach plusarg $plusargs {
   if {![string match +* $plusarg]} {
@@ -35,18 +35,10 @@ foreach file $bench_files {
     fail "cannot read $file"
   }
 }
-set script_dir [file dirname [file normalize [info script]]]
-set root [file dirname $script_dir]
-if {[catch {source $script_dir/sim_sources.tcl} message]} {
-  fail "cannot load the simulation sources' procedures: $message"
-}
 file mkdir $work_dir
 
 # Read the design's files and find a model for every kit cell and SRAM
-if {[catch {
-  lassign [sim_design_sources $root $source] design_files defines
-  lassign [sim_models $env(PDK_ROOT)/ihp-sg13g2/libs.ref $design_files] cell_types models
-} message]} {
+if {[catch {lassign [sim_sources $root $source] design_files defines cell_types models} message]} {
   fail $message
 }
 puts "bench run: $name from [llength $design_files] files, $cell_types kit cell and SRAM types, [join $plusargs]"

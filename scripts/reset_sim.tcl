@@ -13,31 +13,22 @@ proc fail {message} {
   exit 1
 }
 
-# Check the inputs
-foreach variable {SIM_FOUR_STATE PDK_ROOT} {
-  if {![info exists env($variable)] || $env($variable) eq ""} {
-    fail "environment variable $variable is not set"
-  }
-}
-if {![string match "*{files}*{top}*" $env(SIM_FOUR_STATE)]} {
-  fail "SIM_FOUR_STATE has no {files} and {top} to fill in"
-}
 set script_dir [file dirname [file normalize [info script]]]
 set root [file dirname $script_dir]
+if {[catch {source $script_dir/sim_sources.tcl} message]} {
+  fail "cannot load the simulation sources' procedures: $message"
+}
+if {[catch {sim_check_environment {}} message]} {
+  fail $message
+}
 set bench $script_dir/reset_sim_tb.sv
 if {![file readable $bench]} {
   fail "cannot read $bench"
 }
-if {[catch {source $script_dir/sim_sources.tcl} message]} {
-  fail "cannot load the simulation sources' procedures: $message"
-}
 file mkdir $work_dir
 
 # Read the design's files and find a model for every kit cell and SRAM
-if {[catch {
-  lassign [sim_design_sources $root $source] design_files defines
-  lassign [sim_models $env(PDK_ROOT)/ihp-sg13g2/libs.ref $design_files] cell_types models
-} message]} {
+if {[catch {lassign [sim_sources $root $source] design_files defines cell_types models} message]} {
   fail $message
 }
 puts "reset sim: $name from [llength $design_files] files"

@@ -97,3 +97,27 @@ proc sim_file_list {path defines files} {
   puts $handle [join $files "\n"]
   close $handle
 }
+
+# Check the environment of a simulation: the named variables are set, and
+# SIM_FOUR_STATE has the places of the file list and the top
+proc sim_check_environment {names} {
+  global env
+  foreach name [concat SIM_FOUR_STATE PDK_ROOT $names] {
+    if {![info exists env($name)] || $env($name) eq ""} {
+      error "environment variable $name is not set"
+    }
+  }
+  if {![string match "*{files}*{top}*" $env(SIM_FOUR_STATE)]} {
+    error "SIM_FOUR_STATE has no {files} and {top} to fill in"
+  }
+}
+
+# The design's files and defines and the models that they need
+# Returns the design files, the defines, the number of kit cell and SRAM
+# types and the model files.
+proc sim_sources {root source} {
+  global env
+  lassign [sim_design_sources $root $source] design_files defines
+  lassign [sim_models $env(PDK_ROOT)/ihp-sg13g2/libs.ref $design_files] cell_types models
+  return [list $design_files $defines $cell_types $models]
+}
