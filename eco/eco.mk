@@ -21,7 +21,7 @@ REVB_MAX_ROUNDS ?= 4
 REVB_BUDGET := 1096
 
 REVB_SCRIPTS := eco/eco.mk flow/signoff_views.tcl eco/revb_rounds.sh eco/revb_extract.tcl eco/revb_timing.tcl eco/revb_misses.tcl eco/revb_round.tcl \
-    eco/route_changed.tcl
+    eco/eco_common.tcl
 
 .PHONY: revb
 

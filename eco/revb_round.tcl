@@ -1,15 +1,10 @@
 # Revision B ECO round
 
-foreach name {ROUND_DB ROUND_MISSES ROUND_OUT ROUND_NUMBER PDK_ROOT FLOW_HOME} {
-  if {![info exists env($name)] || $env($name) eq ""} {
-    puts "FAIL round: environment variable $name is not set"
-    exit 1
-  }
-}
+source eco/eco_common.tcl
+require_environment round {ROUND_DB ROUND_MISSES ROUND_OUT ROUND_NUMBER PDK_ROOT FLOW_HOME}
 set out $env(ROUND_OUT)
 set round $env(ROUND_NUMBER)
 file mkdir $out/reports
-source eco/route_changed.tcl
 
 # Read the views and the last round's database
 set platform_dir $env(FLOW_HOME)/platforms/ihp-sg13g2

@@ -1,14 +1,9 @@
 # Revision C functional ECO
 
-foreach name {ECO_START_DB ECO_UNIT ECO_CLOCK_NETS ECO_REGISTER_ARRIVALS ECO_CHAINS ECO_OUT PDK_ROOT FLOW_HOME} {
-  if {![info exists env($name)] || $env($name) eq ""} {
-    puts "FAIL eco: environment variable $name is not set"
-    exit 1
-  }
-}
+source eco/eco_common.tcl
+require_environment eco {ECO_START_DB ECO_UNIT ECO_CLOCK_NETS ECO_REGISTER_ARRIVALS ECO_CHAINS ECO_OUT PDK_ROOT FLOW_HOME}
 set out $env(ECO_OUT)
 file mkdir $out/reports
-source eco/route_changed.tcl
 
 # Settings
 set prefix u_bpm_mask
@@ -252,37 +247,36 @@ set residual_zero [$block findNet $prefix.residual_zero]
 if {$residual_zero eq "NULL"} {
   fail "the unit has no residual_zero net"
 }
+# Put a gate between a register's D input and the net that drove it
+# The old net joins the gate at $data_pin, $side_net at $side_pin, and the
+# gate's output drives D through a new net.
+proc insert_gate {flop master name net_name data_pin side_pin side_net out_pin} {
+  global block added touched_nets
+  set old [pin_net $flop D]
+  set gate [odb::dbInst_create $block [master_of $master] $name]
+  set new [odb::dbNet_create $block $net_name]
+  [$flop findITerm D] disconnect
+  [$gate findITerm $data_pin] connect $old
+  [$gate findITerm $side_pin] connect $side_net
+  [$gate findITerm $out_pin] connect $new
+  [$flop findITerm D] connect $new
+  lappend added $name
+  lappend touched_nets [$old getName] [$new getName]
+}
+
 set edits 0
 for {set bit 0} {$bit < 18} {incr bit} {
-  set flop [register "u_orbit_input.residual\\\[$bit\\\]"]
-  set old [pin_net $flop D]
-  set gate [odb::dbInst_create $block [master_of sg13g2_nor2b_1] revc_residual_zero_$bit]
-  set new [odb::dbNet_create $block revc_residual_d_$bit]
-  [$flop findITerm D] disconnect
-  [$gate findITerm B_N] connect $old
-  [$gate findITerm A] connect $residual_zero
-  [$gate findITerm Y] connect $new
-  [$flop findITerm D] connect $new
-  lappend added revc_residual_zero_$bit
-  lappend touched_nets [$old getName] [$new getName]
+  insert_gate [register "u_orbit_input.residual\\\[$bit\\\]"] sg13g2_nor2b_1 revc_residual_zero_$bit \
+    revc_residual_d_$bit B_N A $residual_zero Y
   incr edits
 }
 for {set bit 0} {$bit < 32} {incr bit} {
-  set flop [register "u_access_port.held_rdata\\\[$bit\\\]"]
-  set old [pin_net $flop D]
   set correction [$block findNet "$prefix.read_correction\\\[$bit\\\]"]
   if {$correction eq "NULL"} {
     fail "the unit has no read_correction\[$bit\] net"
   }
-  set gate [odb::dbInst_create $block [master_of sg13g2_xor2_1] revc_read_correction_$bit]
-  set new [odb::dbNet_create $block revc_read_data_d_$bit]
-  [$flop findITerm D] disconnect
-  [$gate findITerm A] connect $old
-  [$gate findITerm B] connect $correction
-  [$gate findITerm X] connect $new
-  [$flop findITerm D] connect $new
-  lappend added revc_read_correction_$bit
-  lappend touched_nets [$old getName] [$new getName]
+  insert_gate [register "u_access_port.held_rdata\\\[$bit\\\]"] sg13g2_xor2_1 revc_read_correction_$bit \
+    revc_read_data_d_$bit A B $correction X
   incr edits
 }
 puts "eco step 2: $edits gates edited in"

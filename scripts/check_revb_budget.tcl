@@ -30,14 +30,7 @@ proc count_touched {start_file final_file} {
   set final_clock [dict get $final clock_cells]
   puts "info check_revb_budget_clock_tree [dict size $start_clock] clock-tree cells on [dict get $start clock_nets] clock nets in revision A, [dict size $final_clock] on [dict get $final clock_nets] in revision B"
   set macro_hits [touched_macros $touched $before $after]
-  set clock_hits {}
-  foreach class {added resized moved removed} {
-    foreach name [dict get $touched $class] {
-      if {[dict exists $start_clock $name] || [dict exists $final_clock $name]} {
-        lappend clock_hits "$name $class"
-      }
-    }
-  }
+  set clock_hits [touched_in $touched {added resized moved removed} $start_clock $final_clock]
   judge {[llength $macro_hits] == 0} check_revb_budget_macros \
     "[count_of [llength $macro_hits] "touched macro"][expr {[llength $macro_hits] ? ": [some_names $macro_hits]" : ""}]"
   judge {[llength $clock_hits] == 0} check_revb_budget_clock_tree \

@@ -196,6 +196,23 @@ proc report_touched {key touched after} {
   return $total
 }
 
+# List the touched instances of the given classes that any of the given
+# dicts holds, each with its class
+proc touched_in {touched classes args} {
+  set hits {}
+  foreach class $classes {
+    foreach name [dict get $touched $class] {
+      foreach cells $args {
+        if {[dict exists $cells $name]} {
+          lappend hits "$name $class"
+          break
+        }
+      }
+    }
+  }
+  return $hits
+}
+
 # List the touched macros, each with its class
 proc touched_macros {touched before after} {
   set hits {}

@@ -67,14 +67,7 @@ proc count_touched {start_file final_file} {
   }
   puts "info check_revc_budget_clock_added $message"
   set macro_hits [touched_macros $touched $before $after]
-  set clock_hits {}
-  foreach class {resized moved removed} {
-    foreach name [dict get $touched $class] {
-      if {[dict exists $start_clock $name]} {
-        lappend clock_hits "$name $class"
-      }
-    }
-  }
+  set clock_hits [touched_in $touched {resized moved removed} $start_clock]
   judge {[llength $macro_hits] == 0} check_revc_budget_macros \
     "[count_of [llength $macro_hits] "touched macro"][expr {[llength $macro_hits] ? ": [some_names $macro_hits]" : ""}]"
   judge {[llength $clock_hits] == 0} check_revc_budget_clock_tree \

@@ -31,6 +31,16 @@ proc is_load {masters inst pin} {
   return [expr {[$mterm getIoType] in {INPUT INOUT}}]
 }
 
+# The statements of a DEF section, after its count
+proc section_statements {text file name} {
+  set first [string first "\n$name " $text]
+  set last [string first "\nEND $name" $text]
+  if {$first < 0 || $last < $first} {
+    error "$file has no $name section"
+  }
+  return [split [string range $text [string first ";" $text $first]+1 $last] ";"]
+}
+
 # Read the loads of each clock net of a DEF
 # A clock net is one marked USE CLOCK or one that reaches a clock pin (CLK of
 # a flip-flop or a clock gate, A_CLK of an SRAM). The DEF marks only the
@@ -43,26 +53,16 @@ proc read_clock_loads {file} {
   set text [read $handle]
   close $handle
 
-  set first [string first "\nCOMPONENTS " $text]
-  set last [string first "\nEND COMPONENTS" $text]
-  if {$first < 0 || $last < $first} {
-    error "$file has no COMPONENTS section"
-  }
   set masters [dict create]
-  foreach statement [split [string range $text [string first ";" $text $first]+1 $last] ";"] {
+  foreach statement [section_statements $text $file COMPONENTS] {
     set words [lsearch -all -inline -not -exact [split $statement " \t\n\r"] {}]
     if {[llength $words] >= 3 && [lindex $words 0] eq "-"} {
       dict set masters [string map {\\ {}} [lindex $words 1]] [lindex $words 2]
     }
   }
 
-  set first [string first "\nNETS " $text]
-  set last [string first "\nEND NETS" $text]
-  if {$first < 0 || $last < $first} {
-    error "$file has no NETS section"
-  }
   set loads [dict create]
-  foreach statement [split [string range $text [string first ";" $text $first]+1 $last] ";"] {
+  foreach statement [section_statements $text $file NETS] {
     if {[string first " CLK )" $statement] < 0 && [string first "+ USE CLOCK" $statement] < 0} {
       continue
     }

@@ -172,7 +172,7 @@ test-revc-checks: test-bench-mask-revc
 	tclsh tests/cases/revb_checks/spoil_def.tcl moved_macro $(REVC_CHECK_DEF) $(REVC_TESTS)/moved_macro.def
 	tclsh tests/cases/revb_checks/spoil_def.tcl extra_buffers $(REVC_CHECK_DEF) $(REVC_TESTS)/extra_buffers.def
 	tclsh tests/cases/revb_checks/spoil_def.tcl resized_clock_buffer $(REVC_CHECK_DEF) $(REVC_TESTS)/resized_clock_buffer.def
-	$(revc_spoil) added_clock_gates $(REVC_START_DEF) $(REVC_TESTS)/added_clock_gates.def
+	tclsh tests/cases/revb_checks/spoil_def.tcl added_clock_gates $(REVC_START_DEF) $(REVC_TESTS)/added_clock_gates.def
 	$(revc_spoil) changed_strap $(REVC_CHECK_DEF) $(REVC_TESTS)/changed_strap.def
 	$(revc_spoil) nine_loads $(REVC_CHECK_DEF) $(REVC_TESTS)/nine_loads.def
 	$(revc_spoil) long_chain $(REVC_CHECK_CHAINS) $(REVC_TESTS)/long_chain.tsv

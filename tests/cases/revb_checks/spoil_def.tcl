@@ -1,7 +1,7 @@
-# Spoiled copies of a routed DEF for the revision B checks
+# Spoiled copies of a routed DEF for the checks of revisions B and C
 
 if {[llength $argv] != 3} {
-  puts "FAIL: usage: tclsh spoil_def.tcl moved_macro|extra_buffers|resized_clock_buffer GOOD_DEF BAD_DEF"
+  puts "FAIL: usage: tclsh spoil_def.tcl moved_macro|extra_buffers|added_clock_gates|resized_clock_buffer GOOD_DEF BAD_DEF"
   exit 1
 }
 lassign $argv spoil good bad
@@ -18,6 +18,20 @@ proc component_line {lines name} {
   return $index
 }
 
+# Add cells along the bottom row: $number of $master named $prefix$number,
+# $pitch database units apart
+proc add_cells {lines number master prefix pitch} {
+  set index [lsearch -regexp $lines {^COMPONENTS \d+ ;$}]
+  regexp {(\d+)} [lindex $lines $index] -> count
+  lset lines $index "COMPONENTS [expr {$count + $number}] ;"
+  set added {}
+  for {set cell 0} {$cell < $number} {incr cell} {
+    lappend added "    - $prefix$cell $master + PLACED ( [expr {4800 + $pitch * $cell}] 3780 ) N ;"
+  }
+  puts "bad case: $number $master cells added to $count components"
+  return [linsert $lines [expr {$index + 1}] {*}$added]
+}
+
 switch $spoil {
   moved_macro {
     # Move the state SRAM 9.6 um south
@@ -31,16 +45,12 @@ switch $spoil {
     puts "bad case: u_state_arbiter.u_sram.u_macro moved from ($x, $y) to ($x, [expr {$y - 9600}])"
   }
   extra_buffers {
-    # Add 1,200 buffers along the bottom row
-    set index [lsearch -regexp $lines {^COMPONENTS \d+ ;$}]
-    regexp {(\d+)} [lindex $lines $index] -> count
-    lset lines $index "COMPONENTS [expr {$count + 1200}] ;"
-    set added {}
-    for {set number 0} {$number < 1200} {incr number} {
-      lappend added "    - revb_test_buffer_$number sg13g2_buf_1 + PLACED ( [expr {4800 + 1440 * $number}] 3780 ) N ;"
-    }
-    set lines [linsert $lines [expr {$index + 1}] {*}$added]
-    puts "bad case: 1200 buffers added to $count components"
+    # Add 1,200 buffers, over the budget of 1,096
+    set lines [add_cells $lines 1200 sg13g2_buf_1 revb_test_buffer_ 1440]
+  }
+  added_clock_gates {
+    # Add 18 clock gates of revision C's unit, which its budget allows
+    set lines [add_cells $lines 18 sg13g2_slgcp_1 u_bpm_mask.gate_ 11520]
   }
   resized_clock_buffer {
     # Resize the root buffer of clk

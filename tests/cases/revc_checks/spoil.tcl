@@ -1,7 +1,7 @@
 # Spoiled copies of revision C's layout, chains and netlist
 
 if {[llength $argv] != 3} {
-  puts "FAIL: usage: tclsh spoil.tcl changed_strap|nine_loads|added_clock_gates|long_chain|unchained_flop GOOD BAD"
+  puts "FAIL: usage: tclsh spoil.tcl changed_strap|nine_loads|long_chain|unchained_flop GOOD BAD"
   exit 1
 }
 lassign $argv spoil good bad
@@ -91,18 +91,6 @@ switch $spoil {
     }
     set lines [linsert $lines [expr {$target_index + 1}] "      [join $moved { }]"]
     puts "bad case: $target_name given 9 loads, $needed of them from $donor_name"
-  }
-  added_clock_gates {
-    # Add 18 clock gates of the new unit along the bottom row
-    set index [lsearch -regexp $lines {^COMPONENTS \d+ ;$}]
-    regexp {(\d+)} [lindex $lines $index] -> count
-    lset lines $index "COMPONENTS [expr {$count + 18}] ;"
-    set added {}
-    for {set number 0} {$number < 18} {incr number} {
-      lappend added "    - u_bpm_mask.gate_$number sg13g2_slgcp_1 + PLACED ( [expr {4800 + 11520 * $number}] 3780 ) N ;"
-    }
-    set lines [linsert $lines [expr {$index + 1}] {*}$added]
-    puts "bad case: 18 clock gates added to $count components"
   }
   long_chain {
     # Move the head of chain 1 to the tail of chain 0, 950 flip-flops long

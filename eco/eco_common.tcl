@@ -1,5 +1,15 @@
-# Routing of an ECO's changed nets, shared by revision B's rounds and
-# revision C's ECO
+# Procedures shared by revision B's rounds and revision C's ECO
+
+# Stop unless every named environment variable is set
+proc require_environment {label names} {
+  global env
+  foreach name $names {
+    if {![info exists env($name)] || $env($name) eq ""} {
+      puts "FAIL $label: environment variable $name is not set"
+      exit 1
+    }
+  }
+}
 
 # Route again the nets whose pins changed or moved, then fill
 # The wires of the named nets are taken out and the incremental global route
