@@ -38,19 +38,7 @@ proc count_touched {start_file final_file} {
   return [list $total $budget]
 }
 
-set start_time [clock seconds]
-if {[llength $argv] != 2} {
-  puts "FAIL check_revb_budget usage: tclsh check_revb_budget.tcl START_DEF FINAL_DEF"
-  exit 1
+run_check check_revb_budget {revb budget} {START_DEF FINAL_DEF} 2 {
+  lassign [count_touched {*}$argv] total budget
+  return "$total of $budget touched instances, no macro or clock-tree cell among them"
 }
-if {[catch {count_touched {*}$argv} result]} {
-  puts "FAIL check_revb_budget could not run: $result"
-  exit 1
-}
-lassign $result total budget
-if {$failures > 0} {
-  puts "revb budget: $failures misses in [expr {[clock seconds] - $start_time}] s"
-  exit 1
-}
-puts "PASS check_revb_budget $total of $budget touched instances, no macro or clock-tree cell among them, in [expr {[clock seconds] - $start_time}] s"
-exit 0

@@ -75,19 +75,7 @@ proc count_touched {start_file final_file} {
   return [list $total [llength $added_clock]]
 }
 
-set start_time [clock seconds]
-if {[llength $argv] != 2} {
-  puts "FAIL check_revc_budget usage: tclsh check_revc_budget.tcl START_DEF FINAL_DEF"
-  exit 1
+run_check check_revc_budget {revc budget} {START_DEF FINAL_DEF} 2 {
+  lassign [count_touched {*}$argv] total added_clock
+  return "$total of $budget touched instances, $added_clock of them added clock-tree cells, no macro and no clock-tree cell of revision B among them"
 }
-if {[catch {count_touched {*}$argv} result]} {
-  puts "FAIL check_revc_budget could not run: $result"
-  exit 1
-}
-lassign $result total added_clock
-if {$failures > 0} {
-  puts "revc budget: $failures misses in [expr {[clock seconds] - $start_time}] s"
-  exit 1
-}
-puts "PASS check_revc_budget $total of $budget touched instances, $added_clock of them added clock-tree cells, no macro and no clock-tree cell of revision B among them, in [expr {[clock seconds] - $start_time}] s"
-exit 0

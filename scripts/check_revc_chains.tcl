@@ -168,19 +168,7 @@ proc check_chains {chain_file netlist} {
   return [list [dict size $chains] $listed $longest]
 }
 
-set start_time [clock seconds]
-if {[llength $argv] != 2} {
-  puts "FAIL check_revc_chains usage: tclsh check_revc_chains.tcl CHAINS_TSV NETLIST"
-  exit 1
+run_check check_revc_chains {revc chains} {CHAINS_TSV NETLIST} 2 {
+  lassign [check_chains {*}$argv] chains listed longest
+  return "$chains chains of $listed flip-flops, every flip-flop once, clk chains of at most $longest"
 }
-if {[catch {check_chains {*}$argv} result]} {
-  puts "FAIL check_revc_chains could not run: $result"
-  exit 1
-}
-lassign $result chains listed longest
-if {$failures > 0} {
-  puts "revc chains: $failures misses in [expr {[clock seconds] - $start_time}] s"
-  exit 1
-}
-puts "PASS check_revc_chains $chains chains of $listed flip-flops, every flip-flop once, clk chains of at most $longest, in [expr {[clock seconds] - $start_time}] s"
-exit 0

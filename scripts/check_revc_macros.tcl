@@ -150,21 +150,8 @@ proc compare_straps {start_file final_file} {
   return $total
 }
 
-set start_time [clock seconds]
-if {[llength $argv] != 2} {
-  puts "FAIL check_revc_macros usage: tclsh check_revc_macros.tcl START_DEF FINAL_DEF"
-  exit 1
-}
-if {[catch {
+run_check check_revc_macros {revc macros} {START_DEF FINAL_DEF} 2 {
   set macros [compare_macros {*}$argv check_revc_macros "revc macros" "revision B"]
   set straps [compare_straps {*}$argv]
-} result]} {
-  puts "FAIL check_revc_macros could not run: $result"
-  exit 1
+  return "$macros macros at revision B's places and orientations, $straps supply wires and vias as in revision B"
 }
-if {$failures > 0} {
-  puts "revc macros: $failures misses in [expr {[clock seconds] - $start_time}] s"
-  exit 1
-}
-puts "PASS check_revc_macros $macros macros at revision B's places and orientations, $straps supply wires and vias as in revision B, in [expr {[clock seconds] - $start_time}] s"
-exit 0
