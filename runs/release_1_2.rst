@@ -196,3 +196,15 @@ Coefficient SRAMs 1 and 5 miss the specification's 0.5 ns of clock advance
 in revisions A and B (0.502 and 0.504 ns) and C (0.511 and 0.513 ns), and
 the grade misses its skew and one SRAM window; each stands as a row of
 ``signoff/pending`` with its cause.
+
+After the release
+-----------------
+
+Commits after ``cad9ced`` add the own check ``bench-mask-revc``, the survivor
+proofs' bad mutants on revision C's RTL, and procedures that revisions B and
+C now share in their ECO scripts and layout checks (``31cabee`` to
+``46d08da``). In the working build folder, whose layouts equal the
+release's, ``make revc`` with ``018d13c`` rebuilt revision B's DEF
+(``f3a47268...``) and revision C's DEF (``f92e8d9b...``) byte for byte, and
+with ``46d08da`` the budget, macro and chain checks printed the same lines
+as before and ``test-revb-checks`` and ``test-revc-checks`` passed. No whole sign-off was run on these commits.
