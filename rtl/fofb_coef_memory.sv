@@ -33,9 +33,11 @@ module fofb_coef_memory #(
   logic              capture_load;
   logic              hold_load;
   logic [MACROS-1:0] host_load;
+`ifndef FOFB_GRADE_125
   logic [MACROS-1:0] capture_clock;
   logic [MACROS-1:0] host_clock;
   logic [1:0]        hold_clock;
+`endif
   logic [31:0]       host_words [MACROS];
   logic [2:0]        host_stage;
   logic              host_was_write;
@@ -94,6 +96,43 @@ module fofb_coef_memory #(
       .rdata    (macro_rdata)
     );
 
+`ifdef FOFB_GRADE_125
+    // Clone each gate for every eight registers
+    // The flow places each clone at the centre of its registers, so that its
+    // branch needs no buffer and its registers come in time with the plain
+    // ones. The clones share their gate's enable.
+    for (genvar clone = 0; clone < 4; clone++) begin : gen_clone
+      logic       capture_clone;
+      logic       host_clone;
+      logic [7:0] captured_bits;
+      logic [7:0] host_bits;
+
+      fofb_clock_gate u_capture_gate (
+        .clk     (clk),
+        .enable  (capture_load),
+        .scan_en (scan_en),
+        .gclk    (capture_clone)
+      );
+
+      always_ff @(posedge capture_clone) begin
+        captured_bits <= macro_rdata[clone*8 +: 8];
+      end
+
+      fofb_clock_gate u_host_gate (
+        .clk     (clk),
+        .enable  (host_load[macro]),
+        .scan_en (scan_en),
+        .gclk    (host_clone)
+      );
+
+      always_ff @(posedge host_clone) begin
+        host_bits <= macro_rdata[clone*8 +: 8];
+      end
+
+      assign captured[clone*8 +: 8]  = captured_bits;
+      assign host_word[clone*8 +: 8] = host_bits;
+    end
+`else
     fofb_clock_gate u_capture_gate (
       .clk     (clk),
       .enable  (capture_load),
@@ -115,6 +154,7 @@ module fofb_coef_memory #(
     always_ff @(posedge host_clock[macro]) begin
       host_word <= macro_rdata;
     end
+`endif
 
     assign host_words[macro]             = host_word;
     assign capture_words[macro*32 +: 32] = captured;
@@ -124,6 +164,25 @@ module fofb_coef_memory #(
   for (genvar row = 0; row < 2; row++) begin : gen_row
     logic [31:0] held;
 
+`ifdef FOFB_GRADE_125
+    for (genvar clone = 0; clone < 4; clone++) begin : gen_clone
+      logic       hold_clone;
+      logic [7:0] held_bits;
+
+      fofb_clock_gate u_hold_gate (
+        .clk     (clk),
+        .enable  (hold_load),
+        .scan_en (scan_en),
+        .gclk    (hold_clone)
+      );
+
+      always_ff @(posedge hold_clone) begin
+        held_bits <= capture_words[(row*ROW_MACROS + ROW_MACROS - 1)*32 + clone*8 +: 8];
+      end
+
+      assign held[clone*8 +: 8] = held_bits;
+    end
+`else
     fofb_clock_gate u_hold_gate (
       .clk     (clk),
       .enable  (hold_load),
@@ -134,6 +193,7 @@ module fofb_coef_memory #(
     always_ff @(posedge hold_clock[row]) begin
       held <= capture_words[(row*ROW_MACROS + ROW_MACROS - 1)*32 +: 32];
     end
+`endif
 
     assign hold_words[row*32 +: 32] = held;
   end
