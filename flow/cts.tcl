@@ -70,15 +70,19 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins taken off clk"
 
+# Take the clone gates off too, where an early branch will feed them
+if {[info exists clock_branch_clones]} {
+  source [file join [file dirname [info script]] clock_clones.tcl]
+}
+
 # Build the trees
 # The leaves drive eight pins at most, the fanout limit of the kit's Liberty
 # files, which holds for clock nets too.
-estimate_parasitics -placement
-if {[info exists clock_max_skew]} {
-  clock_tree_synthesis -sink_clustering_size 8 -max_skew $clock_max_skew
-} else {
-  clock_tree_synthesis -sink_clustering_size 8
+if {![info exists clock_tree_options]} {
+  set clock_tree_options {-sink_clustering_size 8}
 }
+estimate_parasitics -placement
+clock_tree_synthesis {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -136,288 +140,133 @@ proc pin_location {iterm} {
 # buffer and its wire. The delay measured on the legal placement then
 # replaces the guess for a second pick wherever the advance missed.
 # The aim is 0.4 ns within 0.08 ns. A variant's settings give a window for
-# each SRAM type instead, and the aim is its middle, within its inner half,
-# less the margin by which the routed design reads more advance than here.
+# each SRAM type instead, and the aim is its middle, within its inner half.
 proc advance_aim {sram} {
   if {![info exists ::sram_advance_windows]} {
     return {0.4 0.08}
   }
   lassign [dict get $::sram_advance_windows [[$sram getMaster] getName]] low high
-  return [list [expr {($low + $high) / 2.0 - $::sram_advance_margin}] [expr {($high - $low) / 4.0}]]
-}
-set candidates [tree_nets $clock_port_net]
-puts "cts: [llength $candidates] buffered nets in the clk tree"
-
-set arrivals {}
-foreach entry $candidates {
-  lassign $entry inst net
-  lappend arrivals [list $inst $net [clock_arrival [instance_pin $inst X] slow]]
+  return [list [expr {($low + $high) / 2.0}] [expr {($high - $low) / 4.0}]]
 }
 
-# A tree net takes one more load only below the fanout limit of eight
-proc has_room {net buffer} {
-  set loads 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
-      incr loads
-    }
+# A variant feeds its SRAMs and clone gates from an early branch of its own
+if {[info exists clock_branch_clones]} {
+  source [file join [file dirname [info script]] clock_branch.tcl]
+} else {
+
+  set candidates [tree_nets $clock_port_net]
+  puts "cts: [llength $candidates] buffered nets in the clk tree"
+
+  set arrivals {}
+  foreach entry $candidates {
+    lassign $entry inst net
+    lappend arrivals [list $inst $net [clock_arrival [instance_pin $inst X] slow]]
   }
-  return [expr {$loads < 8}]
-}
 
-# Pick the tree buffer whose arrival, with the hung buffer and its wire, comes
-# nearest the target. The wire is taken at 0.08 ns a millimetre, and a
-# millimetre of reach weighs as much as 0.1 ns off the target.
-proc pick_tree_net {arrivals target sram_x sram_y hung_delay buffer} {
-  set best {}
-  set best_cost 1e9
-  foreach entry $arrivals {
-    lassign $entry inst net arrival
-    if {![has_room $net $buffer]} {
-      continue
-    }
-    lassign [location $inst] x y
-    set reach [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-    if {$reach > $::hung_reach} {
-      continue
-    }
-    set cost [expr {abs($arrival + $hung_delay + $reach * 0.00008 - $target) + $reach * 0.0001}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best [list $inst $net $arrival $reach]
-    }
-  }
-  return $best
-}
-
-proc hang {buffer inst net} {
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect $net
-  $buffer setPlacementStatus PLACED
-  $buffer setLocation [[$inst getBBox] xMax] [[$inst getBBox] yMin]
-}
-
-# Step a hung buffer one size down to come later, or up to come earlier
-# Where the settings list the sizes, a hung buffer is resized in later rounds
-# instead of moved, since the tree's own arrivals lie too far apart to hit a
-# window by the choice of net alone.
-proc step_size {buffer later} {
-  if {![info exists ::hung_buffer_sizes]} {
-    return 0
-  }
-  set at [lsearch $::hung_buffer_sizes [[$buffer getMaster] getName]]
-  set next [lindex $::hung_buffer_sizes [expr {$later ? $at - 1 : $at + 1}]]
-  if {$at < 0 || $next eq ""} {
-    return 0
-  }
-  $buffer swapMaster [[ord::get_db] findMaster $next]
-  puts "cts: [$buffer getName] resized to $next"
-  return 1
-}
-
-if {![info exists hung_rounds]} {
-  set hung_rounds 3
-}
-if {![info exists hung_reach]} {
-  set hung_reach 600.0
-}
-
-# Balance the branches behind the clock gates
-# The tree builder leaves the registers behind some gates up to 0.25 ns off
-# the rest. Where the settings give a tolerance, each gate whose registers lie
-# further than that from the mean of all registers gets a buffer of its own,
-# hung on the tree net that brings them nearest, as the SRAMs below.
-proc branch_registers {net} {
-  set pins {}
-  set nets [list $net]
-  while {[llength $nets] > 0} {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
+  # A tree net takes one more load only below the fanout limit of eight
+  proc has_room {net buffer} {
+    set loads 0
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
+      if {[$iterm isInputSignal] && [$iterm getInst] ne $buffer} {
+        incr loads
+      }
+    }
+    return [expr {$loads < 8}]
+  }
+
+  # Pick the tree buffer whose arrival, with the hung buffer and its wire, comes
+  # nearest the target. The wire is taken at 0.08 ns a millimetre, and a
+  # millimetre of reach weighs as much as 0.1 ns off the target.
+  proc pick_tree_net {arrivals target sram_x sram_y hung_delay buffer} {
+    set best {}
+    set best_cost 1e9
+    foreach entry $arrivals {
+      lassign $entry inst net arrival
+      if {![has_room $net $buffer]} {
         continue
       }
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[is_buffer $inst]} {
-        lappend nets [[$inst findITerm X] getNet]
-      } elseif {$master eq "sg13g2_slgcp_1"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
-      } elseif {[[$iterm getMTerm] getName] eq "CLK" && [string match sg13g2_*df* $master]} {
-        lappend pins [instance_pin $inst CLK]
+      lassign [location $inst] x y
+      set reach [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
+      if {$reach > $::hung_reach} {
+        continue
+      }
+      set cost [expr {abs($arrival + $hung_delay + $reach * 0.00008 - $target) + $reach * 0.0001}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best [list $inst $net $arrival $reach]
       }
     }
+    return $best
   }
-  return $pins
-}
 
-if {[info exists clock_gate_tolerance]} {
-  set tree_net_names [list [$clock_port_net getName]]
-  foreach entry $candidates {
-    lappend tree_net_names [[lindex $entry 1] getName]
+  proc hang {buffer inst net} {
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect $net
+    $buffer setPlacementStatus PLACED
+    $buffer setLocation [[$inst getBBox] xMax] [[$inst getBBox] yMin]
   }
-  set gated {}
+
+  if {![info exists hung_rounds]} {
+    set hung_rounds 3
+  }
+  if {![info exists hung_reach]} {
+    set hung_reach 600.0
+  }
+
+  set buffer_master [$db findMaster sg13g2_buf_8]
+  set hung {}
   set index 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-      continue
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    if {$clock_net eq "NULL" || [$clock_net getName] ni $tree_net_names} {
-      continue
-    }
-    dict set gated $inst [dict create index $index registers [branch_registers [[$inst findITerm GCLK] getNet]] \
-      buffer {} hung_delay 0.17]
+  foreach sram $srams {
+    set registers [dict get $around $sram]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_$index]
+    set out [odb::dbNet_create $block sram_clock_${index}_net]
+    $out setSigType CLOCK
+    [$buffer findITerm X] connect $out
+    [$sram findITerm A_CLK] connect $out
+    dict set hung $sram [dict create buffer $buffer registers $registers hung_delay 0.17 tree {}]
     incr index
   }
-  set all_registers [branch_registers $clock_port_net]
-  puts "cts: [dict size $gated] clock gates on the clk tree over [llength $all_registers] registers"
 
-  set gate_master [$db findMaster sg13g2_buf_8]
-  for {set round 1} {$round <= $hung_rounds} {incr round} {
-    set register_mean [mean [lmap pin $all_registers {clock_arrival $pin slow}]]
-    set moved 0
-    dict for {gate entry} $gated {
-      set branch_mean [mean [lmap pin [dict get $entry registers] {clock_arrival $pin slow}]]
-      set offset [expr {$branch_mean - $register_mean}]
-      if {abs($offset) <= $clock_gate_tolerance} {
-        continue
-      }
-      set gate_arrival [clock_arrival [instance_pin $gate CLK] slow]
-      set buffer [dict get $entry buffer]
-      if {$buffer eq {}} {
-        set index [dict get $entry index]
-        set buffer [odb::dbInst_create $block $gate_master gate_clock_$index]
-        set out [odb::dbNet_create $block gate_clock_${index}_net]
-        $out setSigType CLOCK
-        [$buffer findITerm X] connect $out
-        set clock_input [$gate findITerm CLK]
-        set old_net [$clock_input getNet]
-        $clock_input disconnect
-        $clock_input connect $out
-        [$buffer findITerm A] connect $old_net
-        $buffer setPlacementStatus PLACED
-        $buffer setLocation [[$gate getBBox] xMin] [[$gate getBBox] yMin]
-        dict set gated $gate buffer $buffer
-      } else {
-        set tree_arrival [clock_arrival [instance_pin $buffer A] slow]
-        dict set gated $gate hung_delay [expr {$gate_arrival - $tree_arrival}]
-      }
-      lassign [pin_location [$gate findITerm CLK]] gate_x gate_y
-      set target [expr {$gate_arrival - $offset}]
-      set best [pick_tree_net $arrivals $target $gate_x $gate_y [dict get $gated $gate hung_delay] $buffer]
-      if {$best eq {}} {
-        error "cts: no tree buffer within reach of [$gate getName]"
-      }
-      lassign $best inst net arrival reach
-      if {[[[$buffer findITerm A] getNet] getName] eq [$net getName]} {
-        if {[step_size $buffer [expr {$offset < 0}]]} {
-          incr moved
+  # Hang each SRAM on the tree net that brings it nearest its aim, in rounds
+  proc hang_srams {} {
+    global hung arrivals hung_rounds
+    for {set round 1} {$round <= $hung_rounds} {incr round} {
+      set moved 0
+      dict for {sram entry} $hung {
+        lassign [advance_aim $sram] advance_aim advance_tolerance
+        set register_mean [mean [lmap pin [dict get $entry registers] {clock_arrival $pin slow}]]
+        if {[dict get $entry tree] ne {}} {
+          lassign [dict get $entry tree] inst net arrival
+          set sram_arrival [clock_arrival [instance_pin $sram A_CLK] slow]
+          set advance [expr {$register_mean - $sram_arrival}]
+          if {abs($advance - $advance_aim) <= $advance_tolerance} {
+            continue
+          }
+          dict set hung $sram hung_delay [expr {$sram_arrival - $arrival}]
         }
-        continue
-      }
-      hang $buffer $inst $net
-      puts [format "cts: round %d, %s %+.3f ns off the registers' mean %.3f ns, hung on %s (%.3f ns, %.0f um away)" \
-        $round [$gate getName] $offset $register_mean [$net getName] $arrival $reach]
-      incr moved
-    }
-    if {!$moved} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
-
-set buffer_master [$db findMaster sg13g2_buf_8]
-set hung {}
-set index 0
-foreach sram $srams {
-  set registers [dict get $around $sram]
-  set buffer [odb::dbInst_create $block $buffer_master sram_clock_$index]
-  set out [odb::dbNet_create $block sram_clock_${index}_net]
-  $out setSigType CLOCK
-  [$buffer findITerm X] connect $out
-  [$sram findITerm A_CLK] connect $out
-  dict set hung $sram [dict create buffer $buffer registers $registers hung_delay 0.17 tree {}]
-  incr index
-}
-
-# Hang each SRAM on the tree net that brings it nearest its aim, in rounds
-proc hang_srams {} {
-  global hung arrivals hung_rounds hung_buffer_sizes
-  for {set round 1} {$round <= $hung_rounds} {incr round} {
-    set moved 0
-    dict for {sram entry} $hung {
-      lassign [advance_aim $sram] advance_aim advance_tolerance
-      set register_mean [mean [lmap pin [dict get $entry registers] {clock_arrival $pin slow}]]
-      if {[dict get $entry tree] ne {}} {
-        lassign [dict get $entry tree] inst net arrival
-        set sram_arrival [clock_arrival [instance_pin $sram A_CLK] slow]
-        set advance [expr {$register_mean - $sram_arrival}]
-        if {abs($advance - $advance_aim) <= $advance_tolerance} {
-          continue
+        lassign [pin_location [$sram findITerm A_CLK]] sram_x sram_y
+        set target [expr {$register_mean - $advance_aim}]
+        set best [pick_tree_net $arrivals $target $sram_x $sram_y [dict get $hung $sram hung_delay] [dict get $entry buffer]]
+        if {$best eq {}} {
+          error "cts: no tree buffer within reach of [$sram getName]"
         }
-        dict set hung $sram hung_delay [expr {$sram_arrival - $arrival}]
+        lassign $best inst net arrival reach
+        hang [dict get $entry buffer] $inst $net
+        dict set hung $sram tree [list $inst $net $arrival]
+        puts [format "cts: round %d, %s on %s (%.3f ns, %.0f um away), registers at %.3f ns" $round \
+          [$sram getName] [$net getName] $arrival $reach $register_mean]
+        incr moved
       }
-      lassign [pin_location [$sram findITerm A_CLK]] sram_x sram_y
-      set target [expr {$register_mean - $advance_aim}]
-      set best [pick_tree_net $arrivals $target $sram_x $sram_y [dict get $hung $sram hung_delay] [dict get $entry buffer]]
-      if {$best eq {}} {
-        error "cts: no tree buffer within reach of [$sram getName]"
+      if {!$moved} {
+        break
       }
-      lassign $best inst net arrival reach
-      if {[dict get $entry tree] ne {} && [lindex [dict get $entry tree] 1] eq $net && [info exists hung_buffer_sizes]} {
-        if {[step_size [dict get $entry buffer] [expr {$advance > $advance_aim}]]} {
-          incr moved
-        }
-        continue
-      }
-      hang [dict get $entry buffer] $inst $net
-      dict set hung $sram tree [list $inst $net $arrival]
-      puts [format "cts: round %d, %s on %s (%.3f ns, %.0f um away), registers at %.3f ns" $round \
-        [$sram getName] [$net getName] $arrival $reach $register_mean]
-      incr moved
-    }
-    if {!$moved} {
-      break
-    }
-    detailed_placement
-    estimate_parasitics -placement
-  }
-}
-
-hang_srams
-
-# Remove the tree buffers that drive nothing
-# A gate hung apart leaves its first net without a load where it was that
-# net's only one, and the buffer above may then drive nothing in turn.
-if {[info exists clock_gate_tolerance]} {
-  set removed 0
-  set found 1
-  while {$found} {
-    set found 0
-    foreach inst [$block getInsts] {
-      if {![is_buffer $inst]} {
-        continue
-      }
-      set out [[$inst findITerm X] getNet]
-      if {$out eq "NULL" || [$out getSigType] ne "CLOCK"} {
-        continue
-      }
-      set loads [llength [lsearch -all -exact [lmap iterm [$out getITerms] {$iterm getIoType}] INPUT]]
-      if {$loads == 0 && [llength [$out getBTerms]] == 0} {
-        puts "cts: removed [$inst getName], which drove nothing"
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $out
-        incr removed
-        set found 1
-      }
+      detailed_placement
+      estimate_parasitics -placement
     }
   }
-  puts "cts: $removed tree buffers removed"
-  estimate_parasitics -placement
+
+  hang_srams
 }
 
 # Record the advance at both corners

@@ -16,21 +16,32 @@ set sram_advance_windows {
   RM_IHPSG13_1P_512x32_c2_bm_bist  {0.30 0.90}
   RM_IHPSG13_1P_256x64_c2_bm_bist  {0.30 0.90}
 }
-# The routed design reads 0.05 to 0.07 ns more advance at sign-off's slow
-# corner than the placed estimate here, so the aim is that much lower.
-set sram_advance_margin 0.06
-set clock_max_skew 0.30
 
-# Hang a clock gate apart when its registers lie this far off the mean
-set clock_gate_tolerance 0.08
+# Routing moved an SRAM's advance by 0.05 to 0.09 ns on the released trees,
+# so the tree stage keeps each SRAM that far inside its window.
+set routed_advance_margin 0.09
 
-# Buffers that drive a hung SRAM or gate, resized through these, in rounds
-set hung_buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set hung_rounds 6
+# The builder's own tree covers the plain registers and the residual store's
+# gates. Its sinks are clustered by eight, the kit's fanout limit.
+set clock_tree_options {-sink_clustering_size 8}
 
-# Reach that far for a tree net, because the gates and SRAMs lie along the
-# edges of the core, up to 900 um from the tree's early nets in its middle
-set hung_reach 1000.0
+# The SRAMs and the coefficient memory's clone gates hang on an early branch
+set clock_branch_clones {coef_memory[./]gen_(macro|row)\\?\[[0-9]+\\?\][./]gen_clone\\?\[[0-9]+\\?\]}
+set builder_delay_stages 1
+set trunk_step 500.0
+set trunk_inset 6.0
+set guess_stage_delay 0.08
+set guess_clone_delay 0.25
+set clone_tolerance 0.04
+set branch_rounds 8
+
+# Skew target of the specification, and what routing added to it
+# Routing took the first early-branch tree from 0.126 to 0.199 ns of skew, so
+# the tree stage holds 0.08 ns back. The builder's skew leaves 0.04 ns more
+# for the clone groups' tolerance: 0.30 - 0.08 - 0.04 = 0.18 ns.
+set clock_skew_target 0.30
+set routed_skew_margin 0.08
+set builder_skew_limit 0.18
 
 # Global routing
 set groute_final_full 1
@@ -42,3 +53,7 @@ set route_repair_rounds 2
 # The ECO times with sign-off's extraction at each corner, so hold keeps only
 # 10 ps in hand.
 set eco_hold_target 0.01
+
+# Take the port budgets' reference register from the extracted clock
+# arrivals, as sign-off does, so that input hold reads as in sign-off
+set eco_constraints_after_extraction 1

@@ -2,9 +2,9 @@
 
 GRADE_OWN_CHECKS := reset-sim-rtl-125 reset-sim-synth-125 reset-sim-final-125 metrics-125 check-floorplan-125 \
     scan-shift-125 equiv-125
-GRADE_TESTS := test-reset-sim-125 test-metrics-125 test-floorplan-125 test-scan-shift-125 test-pending-125
+GRADE_TESTS := test-reset-sim-125 test-metrics-125 test-tree-stop-125 test-floorplan-125 test-scan-shift-125 test-pending-125
 
-.PHONY: $(GRADE_OWN_CHECKS) $(GRADE_TESTS) own-checks-125 test-grade-checks
+.PHONY: $(GRADE_OWN_CHECKS) $(GRADE_TESTS) own-checks-125 test-grade-checks tree-second-placement-125
 
 ifeq ($(VARIANT),125)
 
@@ -139,7 +139,7 @@ test-metrics-125: $(FINAL_DB) $(FINAL_DEF)
 	GOOD_DB=$(FINAL_DB) BAD_DB=$(GRADE_TEST_DIR)/late_sram.odb BAD_DEF=$(GRADE_TEST_DIR)/late_sram.def SPOIL_SRAM=$(GRADE_LATE_SRAM) \
 	    $(PNR_RUN) tests/cases/layout_metrics_125/late_sram.tcl > $(GRADE_TEST_DIR)/late_sram.log 2>&1 \
 	    || { tail -5 $(GRADE_TEST_DIR)/late_sram.log; exit 1; }
-	{ cat $(LAYOUT_SETTINGS); echo "set clock_max_skew 0.01"; } > $(GRADE_TEST_DIR)/tight_skew.tcl
+	{ cat $(LAYOUT_SETTINGS); echo "set clock_skew_target 0.01"; } > $(GRADE_TEST_DIR)/tight_skew.tcl
 	$(call grade_expect_fail,the layout metrics on the late SRAM with a clk skew limit of 0.01 ns, \
 	    $(GRADE_TEST_DIR)/metrics_late_sram.log, \
 	    $(call metrics_125_run,$(GRADE_TEST_DIR)/late_sram.odb,$(GRADE_TEST_DIR)/late_sram.def,$(GRADE_TEST_DIR)/metrics,$(GRADE_TEST_DIR)/tight_skew.tcl), \
@@ -152,6 +152,37 @@ test-metrics-125: $(FINAL_DB) $(FINAL_DEF)
 	    $(call metrics_125_run,$(FINAL_DB),$(FINAL_DEF),$(GRADE_TEST_DIR)/metrics_no_settings,$(GRADE_TEST_DIR)/missing.tcl), \
 	    '^FAIL metrics could not run: cannot read $(GRADE_TEST_DIR)/missing.tcl$$')
 	@echo "PASS: the layout metrics reject a late SRAM, a wide clk skew and missing settings"
+
+# Build the tree on a second placement
+# The grade's RTL as it was before the sequencer's cycle count started at 2
+# places the cells differently, which is how the released tree came to miss
+# its targets. The tree stage judges itself there, and stops on a miss.
+SECOND_PLACEMENT_DIR = $(BUILD)/second_placement
+SECOND_PLACEMENT_RTL = $(SECOND_PLACEMENT_DIR)/rtl/fofb_sequencer.sv
+
+tree-second-placement-125:
+	@mkdir -p $(dir $(SECOND_PLACEMENT_RTL))
+	@test "$$(grep -c "cycle_count <= 32'd2;" rtl/fofb_sequencer.sv)" = 1 \
+	    || { echo "FAIL: tree_second_placement_125 finds no single start value of 2 in rtl/fofb_sequencer.sv"; exit 1; }
+	sed "s/cycle_count <= 32'd2;/cycle_count <= 32'd1;/" rtl/fofb_sequencer.sv > $(SECOND_PLACEMENT_RTL)
+	@$(MAKE) --no-print-directory BUILD=$(SECOND_PLACEMENT_DIR) \
+	    RTL_FILES="$(patsubst rtl/fofb_sequencer.sv,$(SECOND_PLACEMENT_RTL),$(RTL_FILES))" cts \
+	    || { echo "FAIL tree_second_placement_125 the tree stage missed, see $(SECOND_PLACEMENT_DIR)/pnr/cts.log"; exit 1; }
+	@cat $(SECOND_PLACEMENT_DIR)/pnr/reports/clock_branch.rpt
+	@echo "PASS tree_second_placement_125"
+
+# See the tree stage stop when the builder's skew is over a figure set too low
+test-tree-stop-125: $(LAYOUT_DIR)/chains.odb
+	@mkdir -p $(GRADE_TEST_DIR)/tree_stop
+	ln -sf $(abspath $(LAYOUT_DIR)/chains.odb) $(GRADE_TEST_DIR)/tree_stop/chains.odb
+	{ cat $(LAYOUT_SETTINGS); echo "set builder_skew_limit 0.05"; } > $(GRADE_TEST_DIR)/tree_stop/settings.tcl
+	$(call grade_expect_fail,the tree stage with the builder's skew figure set to 0.05 ns, \
+	    $(GRADE_TEST_DIR)/tree_stop/cts.log, \
+	    LAYOUT_DIR=$(GRADE_TEST_DIR)/tree_stop LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) \
+	    LAYOUT_SETTINGS=$(GRADE_TEST_DIR)/tree_stop/settings.tcl LAYOUT_REFERENCE=$(LAYOUT_REFERENCE) $(PNR_RUN) flow/cts.tcl, \
+	    "cts: the builder's register skew of 0\.[0-9]+ ns is over the stated 0\.050 ns")
+	@test ! -e $(GRADE_TEST_DIR)/tree_stop/cts.odb || { echo "FAIL: the stopped tree stage saved its database"; exit 1; }
+	@echo "PASS: the tree stage stops on a builder's skew over its stated figure"
 
 test-floorplan-125: $(PLACED_DEF)
 	@mkdir -p $(GRADE_TEST_DIR)

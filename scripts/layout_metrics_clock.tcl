@@ -40,7 +40,7 @@ proc read_limits {file} {
   set settings [interp create]
   set status [catch {
     $settings eval [list source $file]
-    list [$settings eval {set sram_advance_windows}] [$settings eval {set clock_max_skew}]
+    list [$settings eval {set sram_advance_windows}] [$settings eval {set clock_skew_target}]
   } result]
   interp delete $settings
   if {$status} {
@@ -57,7 +57,7 @@ proc read_limits {file} {
     }
   }
   if {![string is double -strict $max_skew] || $max_skew <= 0} {
-    error "$file gives clock_max_skew '$max_skew', not a figure in ns"
+    error "$file gives clock_skew_target '$max_skew', not a figure in ns"
   }
   return [list $windows $max_skew]
 }
