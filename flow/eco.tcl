@@ -2,7 +2,14 @@
 
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
-load_stage route
+
+# Read the constraints after the extraction where the settings ask for it
+# The port budgets take their reference register from the clock arrivals at
+# the moment the SDC is read. Before the extraction the timer sees no wires,
+# and the register it then picks arrives later on the routed design than the
+# one sign-off picks, which makes hold at the input ports look better.
+set late_constraints [expr {[info exists eco_constraints_after_extraction] && $eco_constraints_after_extraction}]
+load_stage route [expr {!$late_constraints}]
 
 set report_dir $layout_dir/reports
 file mkdir $report_dir
@@ -45,6 +52,10 @@ proc limit_violations {} {
 }
 
 read_extracted eco
+if {$late_constraints} {
+  read_sdc $sdc_file
+  apply_layout_settings
+}
 set setup_before [sta::worst_slack -max]
 set hold_before [sta::worst_slack -min]
 set limits_before [limit_violations]
