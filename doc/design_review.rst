@@ -370,3 +370,63 @@ has not yet been made is marked open.
      - sign-off ``electrical`` of revision C with revision B's constraints;
        the own check ``metrics-revc`` on the loads and transitions of the
        changed clock nets
+   * - R25
+     - The power handed to the chip came from the locked workload, twelve
+       samples in 1.272 ms (9.4 kHz). Its 69,120 coefficient reads take
+       2.6 mW, while the grade at 80 kHz reads 461 million words a second,
+       22.2 mW. The traced figure, the lanes and the corrector unit would all
+       be about one seventh of the part's power in operation, and so would
+       the current of the IR re-check.
+     - high
+     - The grade's power is given at its 80 kHz rate by scaling the traced
+       energies and switching by the ratio of sample rates, and the IR drop
+       is checked against that current.
+     - own check ``power-trace-125`` and its record "Power of the 125 MHz
+       grade at 80 kHz"; sign-off ``ir``
+   * - R26
+     - The plan bounded the tree builder's skew with an option that OpenROAD's
+       builder does not have. Without it nothing bounds the spread of the
+       other 6,197 registers, and the clones are aimed at the builder's mean,
+       so the 0.30 ns rests on whatever the builder gives.
+     - medium
+     - The tree stage measures the builder's register skew after it runs and
+       stops above 0.18 ns, which is 0.30 ns less the clone groups' tolerance
+       (0.04 ns) and the skew that routing added (0.08 ns). The builder is
+       steered by OpenROAD's own options only.
+     - the tree stage's report ``clock_branch.rpt``; ``test-tree-stop-125``,
+       which sets the figure to 0.05 ns and sees the stage stop; own check
+       ``metrics-125`` on the routed grade
+   * - R27
+     - A second placement of the same netlist with the same settings gives
+       the same placement, so the plan's robustness check passed whenever the
+       first did. The release failed after an RTL change moved its
+       placement, which a rerun does not exercise.
+     - medium
+     - The second placement is that of the grade's netlist from its RTL
+       before the sequencer's cycle count started at 2, the change that made
+       the released tree miss.
+     - ``tree-second-placement-125``, whose tree stage judges itself and
+       stops on a miss; record "Clock tree of the 125 MHz grade"
+   * - R28
+     - Revision C's plan said the grade stays as released and rebuilds byte
+       for byte, but the clones under the grade's define change its netlist,
+       layout and views under the same name, so release 1.1's grade could
+       not be rebuilt from main.
+     - medium
+     - The grade is not yet in production, so release 1.3 supersedes its 1.1
+       netlist, layout and views under the same name and footprint. The
+       integration notes say what changed and that release 1.1's grade is
+       rebuilt from its release commit. Revisions A, B and C stay byte for
+       byte.
+     - byte comparisons of revision A's netlist and DEF and of revisions
+       B's and C's DEFs in the release run; the integration notes' change
+       list
+   * - R29
+     - The trace compared the check's macro power with the typical corner's
+       48.27 pJ a read, while sign-off's corners are slow (36.08 pJ) and fast
+       (61.97 pJ).
+     - medium
+     - The energies come from the Liberty that the check read, and the chip
+       gets its figure at a named corner, the fast corner for supply and IR
+       sizing.
+     - the power trace table, macro by macro, with the corner of each figure

@@ -461,6 +461,10 @@ request.
 A transfer that is answered with ERROR at a reset edge, or that a fabric
 reset cuts off, may have been performed.
 
+Note that one testbench case resets the core in test mode with ``clk``
+stopped. No ``clk`` edge comes while ``rst_n`` is low, so that case takes the
+minimum reset length as a time (80.2 ns) and not as clock cycles.
+
 In ``test_mode`` the reset synchronizers pass their reset port straight
 through. Clock gates are ``sg13g2_slgcp_1`` with ``SCE`` driven by
 ``scan_en``. There are eight scan chains, seven on ``clk`` and one on
@@ -843,6 +847,51 @@ bounded, because hold repair covers what exceeds 0.117 ns, and the hold
 buffers must stay under 8% of the cell area. The 0.30 ns take 3.75% of the
 period (revision A 5.3%). Insertion delay has no limit. Each SRAM lies in its
 advance window.
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The coefficient memory's registers behind clock gates stand along the macro
+rows, about 400 um from the nearest point of a balanced tree. The grade
+therefore gives its tree a structure in which every early sink is reached by
+design, not by a free load of the builder's nets.
+
+- Cloned gates. Each of the coefficient memory's 14 clock gates is split, in
+  the grade's RTL, into clones of eight registers each, which share their
+  gate's enable (56 gates: 24 capture, 24 host read and 8 hold clones). The
+  tree stage places each clone at the centre of its eight registers, so that
+  a clone drives its registers without a buffer.
+- The builder's tree. OpenROAD's tree builder builds the tree over the plain
+  registers and the residual store's two gates, with sinks clustered by
+  eight, the kit's fanout limit. It has no skew bound of its own, so the
+  stage measures the skew of the builder's 6,197 registers at the slow corner
+  and stops above 0.18 ns: the 0.30 ns less the clone groups' tolerance
+  (0.04 ns) and what routing added to the skew of the first such tree
+  (0.08 ns). One ``sg13g2_buf_16`` below the builder's root delays its
+  registers, so that the early branch, which starts at the port, can reach
+  the far coefficient SRAM 2.2 mm away in time.
+- The early branch. A chain of ``sg13g2_buf_16`` runs from the port up the
+  east side of the core to each macro row and along the row's register
+  strip, one buffer every 500 um. Each SRAM clock pin hangs on the nearest
+  chain buffer through a leg of buffers aimed at the builder's mean less the
+  middle of its window (0.75 ns for a coefficient SRAM, 0.60 ns for the orbit
+  and state SRAMs). The eight capture and host clones of a coefficient macro
+  hang on a leg below that SRAM's own, so that the SRAM and its capture
+  registers share the clock path down to the SRAM's tap. Each hold clone has
+  a leg of its own. A clone leg is aimed so that its registers come at the
+  builder's mean.
+- Tuning. The stage measures each leg at the slow corner and adds or removes
+  whole stages, by the delay that it measures on the leg's own stages, or
+  steps one stage's size for less than a stage. The SRAM legs are tuned
+  first, then the clone legs.
+
+The stage judges its own tree on the placed design with sign-off's views and
+derates, and stops before routing unless the skew over every register is at
+most 0.22 ns and each SRAM's advance lies at least 0.09 ns inside its window,
+the most that routing moved an advance on the released trees. It must also
+meet both on a second placement, that of the grade's netlist from its RTL
+before the sequencer's cycle count started at 2, the change that moved the
+released tree's placement and made it miss.
 
 Port paths at 8.0 ns
 ~~~~~~~~~~~~~~~~~~~~
