@@ -13,13 +13,13 @@ corner unless a column says otherwise. The runs were made in
 Tree builder alone
 ------------------
 
-The first runs used the tree builder with ``-max_skew 0.30`` and hung each
-SRAM on the tree net nearest its aim, as revision A does. The builder reported
-its own skew as 331 ps and said that it passed the bound ("CTS-0912 ... That
-passes -max_skew"), so the bound did not bind below about 0.33 ns. Routed,
-the skew was 0.432 ns (revision A's RTL) and 0.469 ns (the grade's RTL while
-its stages were added), and one coefficient SRAM fell outside its window
-(0.599 ns, then 1.053 ns).
+The first runs bounded the tree with a skew option that is the router's own
+(OpenROAD's tree builder has none) and hung each SRAM on the tree net nearest
+its aim, as revision A does. The router reported the tree's skew as 331 ps
+and took it as within the bound, so the bound did not bind below about
+0.33 ns. Routed, the skew was 0.432 ns (revision A's RTL) and 0.469 ns (the
+grade's RTL while its stages were added), and one coefficient SRAM fell
+outside its window (0.599 ns, then 1.053 ns).
 
 The register arrivals showed the cause. The 352 capture and host read
 registers behind the coefficient memory's clock gates arrived at 1.88 to
@@ -32,9 +32,9 @@ left for them.
 Gates balanced apart
 --------------------
 
-``flow/cts.tcl`` now gives each clock gate whose registers lie more than a
+The released flow gave each clock gate whose registers lay more than a
 tolerance off the mean of all registers a buffer of its own, hung on the tree
-net that brings them nearest, before the SRAMs are hung. Later rounds resize
+net that brought them nearest, before the SRAMs were hung. Later rounds resize
 a hung buffer (``sg13g2_buf_1`` to ``sg13g2_buf_16``) rather than move it,
 since the tree's nets lie 0.05 to 0.15 ns apart in arrival. The SRAM aim
 sits 0.06 ns below the window's middle, because the routed design read 0.05
@@ -86,14 +86,14 @@ them, and their buffers were already at ``sg13g2_buf_16``. A reach of
 0.343 ns. Resizing the buffers behind a late gate as well made the placed
 estimate worse (0.338 against 0.300 ns), so it was taken out again.
 
-Result
-------
+Released tree
+-------------
 
 A gate hung apart leaves its first tree net without a load where it was
 that net's only one, and on ``fb5a4a1`` two leaf buffers of the builder were
 left driving nothing. The hand-off's parasitics check found them as drivers
-with no net in the SPEF. The tree stage now removes such buffers, up the tree
-as far as needed, and the routing that follows changed with them.
+with no net in the SPEF. The released tree stage removed such buffers, up the
+tree as far as needed, and the routing that followed changed with them.
 
 On ``9eff892`` the tree has 0.324 ns of skew over 1.492 to 1.816 ns of
 insertion at the slow corner and 0.164 ns over 0.624 to 0.788 ns at the fast
@@ -106,6 +106,161 @@ because the window's lower end keeps 0.30 ns over the read's own need of
 0.29 ns for derates, load, capture registers below the mean and the
 difference between the flow and sign-off.
 
-What was not tried: a tree of the builder's own with the gated branches
-built apart (``-clk_nets``), cloned clock gates, and moving the gates toward
-the middle of the core at placement.
+The released method depended on free loads of the builder's nets near the
+middle of the core, so it was not robust to the next placement. The tree was
+therefore rebuilt by construction, as below.
+
+Early branch and cloned gates
+-----------------------------
+
+The grade's RTL now splits each of the coefficient memory's 14 clock gates
+into clones of eight registers (56 gates), and the tree stage
+(``flow/cts.tcl`` with ``flow/clock_clones.tcl`` and
+``flow/clock_branch.tcl``) builds the tree in three parts, as the
+specification's "Clock structure" describes. It places each clone at the
+centre of its registers and takes the clones and SRAMs off ``clk``. The
+builder then builds its tree over the other 6,197 registers, and the stage
+measures that tree's skew and stops above 0.18 ns. Last, it lays an early
+branch of ``sg13g2_buf_16`` chains from the port along each macro row and
+hangs the SRAMs and clone groups on it through legs of buffers, tuned in
+rounds to their aims. The runs were made in ``build/g24`` with ``make
+VARIANT=125 BUILD=build/g24 cts`` on the netlist of ``853abfa``. The
+figures are the stage's own report (``reports/clock_branch.rpt``, the
+placed design with sign-off's views and derates at the slow corner).
+
+Over the plain registers and the residual store's gates alone, the builder
+gave 0.126 ns of skew (1.637 to 1.762 ns) at the slow corner and 0.082 ns at
+the fast corner, so the gated branches along the macro rows had been the
+whole cause of the released tree's skew.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Cause of the miss, and the fix in the next attempt
+     - Skew, slow / fast
+     - Coefficient SRAMs
+     - Orbit, state
+   * - 1. chain buffers every 250 um, leg stages spread along the line to
+       their sinks
+     - Legalization pushed trunk and leg buffers up to 150 um out of the
+       register strips, since cells of no region are kept out of a region.
+       The new buffers now join the region where they stand, and the trunk
+       steps 500 um.
+     - 0.612 / 0.278 ns
+     - 0.419 to 0.740 ns
+     - 0.348, 0.507 ns
+   * - 2. buffers in their regions, 500 um steps
+     - SRAM and clone legs were tuned in the same rounds, and the clone legs
+       hang below the SRAM legs, so they swung against each other. The SRAM
+       legs are now tuned first, each leg's stage delay is measured (0.10 to
+       0.17 ns, not the 0.07 ns guessed), the stages stand together at their
+       sinks, and each hold clone has a leg of its own, since a hold clone's
+       registers spread over up to 470 um.
+     - 0.267 / 0.140 ns
+     - 0.618 to 0.808 ns
+     - 0.575, 0.486 ns
+   * - 3. SRAMs tuned first
+     - Coefficient SRAM 0, 2.2 mm from the port, came 0.10 ns late with one
+       stage left in its leg.
+     - 0.207 / 0.117 ns
+     - 0.536 to 0.737 ns
+     - inside
+   * - 4. branch from the builder's root buffer
+     - The branch then starts after the root buffer's delay, which made
+       SRAM 0 later still. The branch is taken from the port again, and one
+       ``sg13g2_buf_16`` below the builder's root delays the builder's
+       registers by about 0.1 ns instead.
+     - 0.134 / 0.094 ns
+     - 0.471 to 0.725 ns
+     - 0.527, 0.576 ns
+   * - 5. delay buffer below the builder's root (``d7f5c89``)
+     - Met both targets. The SRAMs were still aimed 0.07 ns under the
+       window's middle, the released flow's margin, while routing took their
+       advance down, not up. They are now aimed at the middle, kept 0.09 ns
+       inside the window, and a leg off by less than a stage steps a size.
+     - 0.126 / 0.092 ns
+     - 0.682 to 0.710 ns
+     - 0.508, 0.552 ns
+   * - 6. aimed at the middle (the tree that is routed)
+     - met both targets
+     - 0.126 / 0.105 ns
+     - 0.726 to 0.799 ns
+     - 0.599, 0.546 ns
+   * - 6 on the second placement
+     - met both targets
+     - 0.117 / 0.175 ns
+     - 0.721 to 0.767 ns
+     - 0.581, 0.532 ns
+
+Routed, the tree of attempt 5 had 0.204 ns of skew at the slow corner and
+the SRAMs 0.669 to 0.709 ns (coefficient), 0.449 ns (orbit) and 0.506 ns
+(state), and that of attempt 6 the figures below, both from ``metrics-125``
+on ``build/g24``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Released tree (``9eff892``)
+     - Attempt 6, placed
+     - Attempt 6, routed
+   * - ``clk`` skew, slow corner
+     - 0.324 ns
+     - 0.126 ns
+     - 0.207 ns
+   * - insertion, slow corner
+     - 1.492 to 1.816 ns
+     - 1.868 to 1.994 ns
+     - 1.768 to 1.975 ns
+   * - ``clk`` skew, fast corner
+     - 0.164 ns
+     - 0.105 ns
+     - 0.089 ns
+   * - insertion, fast corner
+     - 0.624 to 0.788 ns
+     - 0.824 to 0.929 ns
+     - 0.741 to 0.830 ns
+   * - coefficient SRAMs 0 to 5
+     - 0.576 (SRAM 2) to 0.693 ns
+     - 0.734, 0.729, 0.799, 0.726, 0.777, 0.726 ns
+     - 0.726, 0.719, 0.798, 0.705, 0.763, 0.712 ns
+   * - orbit, state SRAMs
+     - 0.505, 0.572 ns
+     - 0.599, 0.546 ns
+     - 0.534, 0.512 ns
+   * - hold cells
+     - not recorded here
+     - 
+     - 288 (0.47% of cell area)
+   * - setup, slow / hold, fast (flow's ECO, sign-off's extraction)
+     - 
+     - 
+     - +0.422 / +0.033 ns
+
+The early branch has 127 buffers on the routed tree. Routing added 0.08 ns
+to the skew. The latest registers on the routed tree are those of macro 4's
+capture clones (1.96 to 1.98 ns against a mean of 1.84 ns), which were
+0.04 ns after the mean at the tree stage, so the early branch's long nets
+lose more to routing than the builder's short ones do. The stage's figures
+hold this back: the tree stage may have at most 0.22 ns of skew, and the
+builder's own tree at most 0.18 ns, 0.30 ns less 0.08 ns for routing and
+0.04 ns for the clone groups' tolerance. The SRAMs lost up to 0.065 ns of
+advance in routing (orbit SRAM), within the 0.09 ns that the stage keeps
+inside each window.
+
+Second placement
+----------------
+
+``make VARIANT=125 tree-second-placement-125`` synthesizes the grade's RTL
+with the sequencer's cycle count starting at 1, as it was on ``d7620cd``
+before the change that moved the released tree's placement, places it, and
+runs the tree stage, which stops on a miss. On ``build/g24`` its builder had
+0.117 ns of skew and the whole tree met both targets (table above). A second
+run of the same netlist and settings gives the same placement and shows
+nothing, so it is not used.
+
+The stop on the builder's skew was seen to act: ``test-tree-stop-125`` runs
+the tree stage with the figure set to 0.05 ns, and the stage stops with
+"the builder's register skew of 0.125 ns is over the stated 0.050 ns" and
+saves no database.
