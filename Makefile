@@ -65,6 +65,7 @@ include scripts/revb_checks.mk
 include scripts/revc_checks.mk
 include tests/survivors/survivors.mk
 include scripts/grade_checks.mk
+include scripts/grade_bench.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage
 # that depends on it is redone after an edit and not after a touch or a checkout
@@ -266,7 +267,7 @@ test-metrics: $(FINAL_DB)
 # failure does not hide the others, and the run fails at the end.
 CI_STEPS := bench mutants prove-survivors test-prove-survivors coverage synth place check-placed equiv early check-floorplan check-floorplan-bad test-checks
 ifeq ($(VARIANT),125)
-CI_STEPS := bench mutants coverage synth place check-placed equiv early
+CI_STEPS := bench mutants coverage synth place check-placed equiv early test-tree-stop-125 test-bench-queue-125 test-survivor-4-125
 endif
 ifeq ($(VARIANT),revc)
 CI_STEPS := bench mutants prove-survivors-revc test-prove-survivors-revc coverage synth equiv-synth

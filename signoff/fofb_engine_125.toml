@@ -54,6 +54,18 @@ reason = "The eight scan chains are stitched after placement, so the synthesized
 [decks]
 extra_rules = false
 
+# Read queue bench, beside the twelve released runs
+# The locked testbench fills the pin registers' read queue in one run only, so
+# this bench fills it with host accesses during the input and checks the rule
+# for bpm_ready and the order of the words. The command counts it for coverage
+# and mutants but not at a release, and the own check bench-queue-125 runs it on
+# both netlists.
+[[extra_bench]]
+top = "fofb_engine_125_queue_tb"
+files = ["model/fofb_model_pkg.sv", "tb/fofb_engine_125_queue_tb.sv"]
+plusargs = ["+seed=1"]
+timescale = "1ns/1ps"
+
 # Activity for power from the bench's sustained workload
 [power]
 workload = "test=workload"
