@@ -18,6 +18,9 @@ PNR_RUN = $(PNR) -no_init -no_splash -exit -threads $(PNR_THREADS)
 # Router settings read by the sessions that write timing models
 PNR_MODEL_SETTINGS := tools/timing_model.tcl
 
+# Router hooks that flow/setup.tcl sources in every layout stage
+export LAYOUT_HOOKS := tools/layout_hooks.tcl
+
 # Four-state simulation
 SIM_RUN = $(SIM) sim
 
