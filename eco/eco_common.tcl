@@ -25,7 +25,8 @@ proc route_changed_nets {block net_names out} {
   }
   global_route -end_incremental
   set_thread_count 8
-  detailed_route -output_drc $out/reports/drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  set_routing_layers -signal Metal1-Metal5
+  detailed_route -output_drc $out/reports/drc.rpt -verbose 1
   set_thread_count 4
   set violations 0
   if {[file exists $out/reports/drc.rpt]} {

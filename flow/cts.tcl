@@ -114,6 +114,9 @@ proc tree_nets {port_net} {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [is_buffer $inst]} {
         set out [[$inst findITerm X] getNet]
+        if {$out eq "NULL"} {
+          continue
+        }
         lappend found [list $inst $out]
         lappend nets $out
       }
@@ -286,7 +289,7 @@ puts [exec cat $report_dir/sram_clock_advance.rpt]
 
 # Report the trees
 report_clock_skew
-report_clock_latency -clock clk
-report_clock_latency -clock hclk
+report_clock_latency -clocks clk
+report_clock_latency -clocks hclk
 
 save_stage cts

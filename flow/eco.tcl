@@ -68,7 +68,7 @@ if {$setup_before < $setup_target || $hold_before < $hold_target || $limits_befo
   global_route -start_incremental
   if {$limits_before > 0} {
     unset_case_analysis [get_ports {scan_en test_mode}]
-    repair_design -case_ports
+    repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
   }
   if {$setup_before < $setup_target} {

@@ -175,8 +175,8 @@ foreach index {0 1 2} {
 # block, and leaves the BPM pins room on the west edge south of it.
 set orbit_llx $core_llx
 set orbit_lly [expr {$core_lly + round(($core_height - $orbit_w) / 2 / $row_height) * $row_height}]
-place_macro -macro_name [$orbit_inst getName] -location [list $orbit_llx $orbit_lly] \
-  -orientation R90 -exact
+$orbit_inst setOrient R90
+$orbit_inst setLocation [um $orbit_llx] [um $orbit_lly]
 
 # Place the state SRAM
 # R270 turns its pin edge west, towards the corrector unit and the operand
@@ -186,8 +186,8 @@ set state_lly [expr {$core_lly + round(($core_height - $state_w) / 2 / $row_heig
 if {$state_lly + $state_w + 40.0 > $keepout_lly} {
   error "floorplan: the state SRAM reaches the keep-out"
 }
-place_macro -macro_name [$state_inst getName] -location [list $state_llx $state_lly] \
-  -orientation R270 -exact
+$state_inst setOrient R270
+$state_inst setLocation [um $state_llx] [um $state_lly]
 
 foreach inst [concat $coef_insts $orbit_inst $state_inst] {
   $inst setPlacementStatus FIRM

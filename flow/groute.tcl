@@ -27,7 +27,7 @@ global_route -allow_congestion -congestion_iterations 100 -congestion_report_fil
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1

@@ -58,7 +58,7 @@ endef
 # change in content: $(1) stage, $(2) script, $(3) inputs, $(4) more outputs
 define layout_stage
 $(LAYOUT_STAMPS)/$(1).sha256: $(3) FORCE
-	$$(call content_stamp,$(3) $(2) flow/setup.tcl tools/tools.mk $(LAYOUT_SETTINGS_FILES))
+	$$(call content_stamp,$(3) $(2) flow/setup.tcl tools/tools.mk $(LAYOUT_HOOKS) $(LAYOUT_SETTINGS_FILES))
 
 $(LAYOUT_DIR)/$(1).odb $(LAYOUT_DIR)/$(1).def $(4) &: $(LAYOUT_STAMPS)/$(1).sha256
 	$$(call layout_run,$(1),$(2))

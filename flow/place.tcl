@@ -311,7 +311,7 @@ foreach bterm [$block getBTerms] {
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
-repair_design -case_ports
+repair_with_test_ports
 
 # Legalize
 detailed_placement

@@ -14,7 +14,7 @@ estimate_parasitics -placement
 # The test ports leave case analysis for this repair, because the router's
 # timer gives constant nets no slew and sign-off times them all the same.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -case_ports
+repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Repair setup at the slow corner and hold at the fast one

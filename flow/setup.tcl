@@ -70,6 +70,12 @@ proc load_stage {stage {constraints 1}} {
     read_sdc $sdc_file
   }
   apply_layout_settings
+
+  # Keep repair away from special cells
+  # Clock gates are instantiated in the RTL and never added by repair. The
+  # two-drive reset flop is left out as the kit's own flow does. OpenROAD
+  # takes the list only once a design is loaded.
+  set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
 # Set wire parasitics and derates
@@ -93,10 +99,20 @@ proc apply_layout_settings {} {
   set_timing_derate -late 1.05
 }
 
-# Keep repair away from special cells
-# Clock gates are instantiated in the RTL and never added by repair. The
-# two-drive reset flop is left out as the kit's own flow does.
-set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# Repair design rules on the test ports' nets too
+# The constraints hold scan_en and test_mode by case analysis, which keeps
+# repair off their nets, so they leave it for the repair. A hook of the
+# layout tool may replace this with its own way of reaching those nets.
+proc repair_with_test_ports {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+# Take the layout tool's hooks
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+  source $::env(LAYOUT_HOOKS)
+}
 
 # Save a stage with a DEF for pictures and other tools
 proc save_stage {stage} {
@@ -121,9 +137,11 @@ proc router_violations {report} {
 }
 
 # Route in detail on eight threads and count what is left
+# Signals may use Metal1 here, which global routing leaves to the cell pins.
 proc route_in_detail {report} {
   set_thread_count 8
-  detailed_route -output_drc $report -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  set_routing_layers -signal Metal1-Metal5
+  detailed_route -output_drc $report -verbose 1
   set_thread_count 4
   return [router_violations $report]
 }

@@ -153,9 +153,9 @@ In release 1.0 the most pessimistic model slack was ``setpoint_ready`` hold,
 that side. ``report_dcalc`` on the path's a22oi gate (``_23846_``, B1 rising
 to Y falling) in a session by hand showed the cause. Both timers read
 155.8 ps from the same table at the same slew and load, but the router, which
-writes the models, then took 27.5 ps off as "inputs that switch together",
-since it takes two inputs of a gate that carry one signal as switching at
-once. OpenSTA, and so sign-off, times each input on its own. The correction applies only to early
+writes the models, then took 27.5 ps off that delay, because it assumes that
+two inputs of a gate driven by the same net change at the same moment.
+OpenSTA, and so sign-off, times each input on its own. The correction applies only to early
 delays, so it could make a model pessimistic and never optimistic, but it is
 not bounded by anything that the check could hold for every arc.
 

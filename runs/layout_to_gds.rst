@@ -96,8 +96,8 @@ worse than -0.1 ns. The layout of the whole sign-off run had::
   Total          1736643        344519           19.84%             0 /  0 /  0
   groute: 0 gcell edges over capacity, setup 1.244 ns, hold 0.100 ns
 
-The tightest area, at (1037, 389) um, is 94% of what detailed routing can
-fill.
+The densest region of the global route, at (1037, 389) um, uses 94% of the
+tracks that detailed routing has there.
 
 Overflow needed one change, in the supply grid (see the record of the global
 route overflow under the supply straps). Antenna repair on the global routes

@@ -57,13 +57,14 @@ by name and the logic that feeds only them.
    * - Gcell edges over the adjusted capacity
      - 8
      - 9
-   * - Tightest area (share of what detailed routing can fill)
+   * - Densest region of the global route (demand against the tracks that
+       detailed routing can use)
      - 106%
      - 99%
 
 The operand now travels to both lane rows, which costs about 12% more wire,
-but the tightest area fell below what detailed routing can fill. The worst
-endpoints by unit after the fix:
+but the densest region now asks for fewer tracks than detailed routing
+has there. The worst endpoints by unit after the fix:
 
 .. list-table::
    :header-rows: 1

@@ -89,7 +89,8 @@ chain of buffers and inverters on a tie cell is tied directly (6,695 inputs,
 1,266 chain cells removed), and the repair step spreads tie cells over them.
 The repairs after the clock tree, at global route and in the ECO stage take
 ``scan_en`` and ``test_mode`` out of case analysis for their design-rule
-pass, with ``-case_ports``, and put it back before timing repair. A timer of
+pass, with the router also told to repair the nets of ports that case
+analysis holds, and put it back before timing repair. A timer of
 the open tools, reading the extracted layout, then found no slew, load or
 fanout violation.
 

@@ -372,6 +372,9 @@ proc run_checks {} {
   }
   check {$layer_settings > 0} "the flow sets the signal routing layers"
   set high_wires {}
+  set paths [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} {
       foreach swire [$net getSWires] {
@@ -384,8 +387,13 @@ proc run_checks {} {
       continue
     }
     set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      foreach shape [$wire getShapes] {
+    if {$wire eq "NULL"} {
+      continue
+    }
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
         if {![$shape isVia] && [[$shape getTechLayer] getName] in {TopMetal1 TopMetal2}} {
           lappend high_wires [$net getName]
         }

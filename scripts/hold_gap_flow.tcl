@@ -91,13 +91,13 @@ report_arrivals extracted $pins
 # Report the path
 # Keep the slack apart, because the path object is freed by the report.
 set_cmd_units -time ns -capacitance fF
-set path [lindex [find_timing_paths -path_delay min -corner fast -to [get_pins $env(HOLD_GAP_TO)]] 0]
+set path [lindex [find_timing_paths -path_delay min -scenes fast -to [get_pins $env(HOLD_GAP_TO)]] 0]
 if {$path eq "" || [get_full_name [get_property $path startpoint]] ne $env(HOLD_GAP_FROM)} {
   puts "FAIL hold_gap: no hold path from $env(HOLD_GAP_FROM) to $env(HOLD_GAP_TO)"
   exit 1
 }
 set slack [get_property $path slack]
-report_checks -path_delay min -corner fast -to [get_pins $env(HOLD_GAP_TO)] \
+report_checks -path_delay min -scenes fast -to [get_pins $env(HOLD_GAP_TO)] \
   -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 4 > $env(HOLD_GAP_REPORT)
 puts [format "hold_gap: slack %.4f ns from %s to %s" $slack $env(HOLD_GAP_FROM) $env(HOLD_GAP_TO)]
 puts [format "hold_gap: worst hold %.4f ns" [sta::worst_slack -min]]
@@ -125,7 +125,7 @@ while {[gets $handle line] >= 0} {
     puts "FAIL hold_gap: $end of the facts is not in the layout"
     exit 1
   }
-  set path [lindex [find_timing_paths -path_delay min -corner fast -to $target] 0]
+  set path [lindex [find_timing_paths -path_delay min -scenes fast -to $target] 0]
   if {$path eq ""} {
     puts "FAIL hold_gap: no hold path to $end"
     exit 1
