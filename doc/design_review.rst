@@ -96,7 +96,7 @@ has not yet been made is marked open.
        75% density.
      - medium
      - Lane rows are sized from the lanes' placed area at about 55% density.
-     - placement record of the lane bands, and the congestion report at global route of the layout record, tightest area at 94% of what detailed routing can fill; no congestion picture was drawn
+     - placement record of the lane bands, and the congestion report at global route of the layout record, densest region at 94% of the tracks that detailed routing has there; no congestion picture was drawn
    * - R11
      - Revision B's budget was overstated, and the SRAM input hold times were
        understated.

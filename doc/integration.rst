@@ -610,8 +610,12 @@ Hand-off views
 --------------
 
 ``make handoff`` writes each revision's views into
-``build/handoff/revision_a`` and ``build/handoff/revision_b``, and the speed
-grade's into ``build/handoff/revision_125``, and reads them back.
+``build/handoff/revision_a``, ``build/handoff/revision_b`` and
+``build/handoff/revision_c``, and the speed grade's into
+``build/handoff/revision_125``, and reads them back. ``make handoff-a``,
+``handoff-b``, ``handoff-c`` and ``handoff-125`` do one part each. The
+abstracts of revision C and the grade are also held to revision A's pins and
+outline.
 
 .. list-table::
    :header-rows: 1
@@ -649,12 +653,20 @@ grade's into ``build/handoff/revision_125``, and reads them back.
      - each mode's constraints, written to be read on their own
      - the block's own constraints of that mode, as given above
 
+The read-back requires the GDS to equal the layout's own, checks the
+abstract's pins and obstructions against the routed design, and times the
+netlist with the hand-off SPEF and SDC. The SPEF must equal sign-off's apart
+from the date, and the worst setup and hold must lie within 5 ps of sign-off's
+in every mode and corner.
+
 The read-back times each model in a top of its own against the flat netlist
 with the same constraints. Every port's setup and hold slack must agree
 within 10 ps either way, and in the hand-off of release 1.0.1 they agreed
-within 3.9 ps over both modes, all three corners and both revisions. The models are written with each gate
-input timed on its own, as sign-off times it. The release 1.0 models took two
-inputs of a gate that carry one signal as switching together, which
+within 3.9 ps over both modes, all three corners and both revisions. In the
+release 1.2 run of ``cad9ced`` they agreed within 3.9 ps for revisions A and
+B, 3.4 ps for revision C and 3.2 ps for the grade. The models are written with each gate
+input timed on its own, as sign-off times it. The release 1.0 models assumed that
+two inputs of a gate driven by the same net change at the same moment, which
 shortened early delays by up to 30 ps (``setpoint_ready`` hold), so take the
 views of release 1.0.1.
 
@@ -680,6 +692,10 @@ hold the mode's constant ports in your own constraints:
 Neither model times a change of ``scan_en`` between shift and capture, and
 neither did the block's sign-off. Change it while the clocks are stopped, or
 time it at chip level in a flat analysis with the block's netlist and SPEF.
+
+The models' clock-to-output arcs carry no derate, while their setup and hold
+arcs include the block's 5% derates. Derate the block in your analysis as you
+derate your own cells.
 
 All of them rest on the following, which you must cover at chip level:
 
@@ -786,6 +802,12 @@ and, for every pin, the same name, direction, layer, shapes and places. The
 supply pins are the TopMetal1 straps, so the straps are compared too. One
 chip floorplan therefore takes either part, and the pin and supply tables
 above hold for both.
+
+.. image:: layout_125.png
+   :width: 480
+
+The picture shows the grade's routed block with its clock trees (``make
+VARIANT=125 layout-picture``).
 
 What differs for the chip is the timing and the power:
 
@@ -905,3 +927,16 @@ revisions A and B. The core reset clears the mask with ``CONTROL.ENABLE``,
 and the fabric reset leaves it. The interface description gives the register
 map. Take revision C's views from ``build/handoff/revision_c`` (``make
 handoff-c``), with revision B's constraints.
+
+.. image:: layout_revision_c.png
+   :width: 480
+
+The picture shows revision C's routed block with its clock nets (``make
+revc-picture``).
+
+Revision C's views have the files and names of the grade's table above: GDS,
+abstract, netlist, slow and fast SPEF, the SDC of each mode, and the
+functional and shift-mode Liberty models at three corners. In the release 1.2
+run of ``cad9ced`` all 64 read-back checks passed. The abstract's outline and
+its 190 pins equal revision A's, and every model port slack lay within 3.4 ps
+of flat timing.

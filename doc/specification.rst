@@ -1104,8 +1104,13 @@ The testbench covers the rule for ``bpm_ready`` only lightly. Its backpressure
 run is the only one that fills the queue, and that run, like every other,
 still passes when the orbit input holds ``bpm_ready`` high out of reset (a
 copy of the RTL at commit ``866ecce``), without firing ``queue_bound``. The
-locked testbench is not changed for the grade, so this remains a known
-weakness.
+locked testbench is not changed for the grade, so the grade has a bench of
+its own beside it (``tb/fofb_engine_125_queue_tb.sv``). It fills the queue
+with host accesses during a sample's input, and checks that ``bpm_ready``
+drops for H - 1 cycles for H host cycles on the orbit SRAM, is never low two
+cycles in a row, and that no BPM word is lost, repeated or reordered, besides
+every setpoint against the model. It fails on the RTL without the queue's
+full condition (run record "Read queue bench of the 125 MHz grade").
 
 The longest waits are those of revision A, except on the state SRAM, where the
 last corrector updates take three cycles more.

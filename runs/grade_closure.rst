@@ -11,6 +11,12 @@ extracts the routed design as sign-off does, one SPEF a corner. The build was
 ``make VARIANT=125 gds``, about four minutes on four threads (eight in
 detailed routing).
 
+``make VARIANT=125`` runs any target on the grade. It takes the grade's
+design file ``design_125.json`` (the define ``FOFB_GRADE_125`` and ``clk`` at
+8.0 ns), its constraints, its sign-off configuration
+``signoff/fofb_engine_125.toml`` and the settings above, and builds in
+``build/grade_125``.
+
 .. list-table::
    :header-rows: 1
 

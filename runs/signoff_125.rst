@@ -78,3 +78,17 @@ The flow's ECO read +0.066 ns of hold on the same layout with sign-off's
 extraction, against sign-off's +0.028 ns on a scan input port. The flow
 times port hold paths from its own view of the port budgets, and this gap
 was not traced further.
+
+The grade's power, 28.74 mW on the workload at the typical corner in the
+release 1.1 and 1.2 runs, is sign-off's figure. Revision A's sign-off run
+gave 0.42 mW for its eight SRAMs, while the coefficient reads of its
+workload at the Liberty's read energy come to about 2.6 mW (specification,
+section "125 MHz speed grade"). The cause of that difference was not found.
+
+The testbench covers the grade's ``bpm_ready`` rule only lightly. Only the
+backpressure run fills the read queue, and the twelve runs also pass with
+``bpm_ready`` held high. The testbench is locked, so the rule rests on the RTL
+assertion ``queue_bound`` and on the bounded model check made outside the
+project (run record "RTL stages of the 125 MHz grade"). The grade's own read
+queue bench now covers it, and kills mutant 4 as well (run record "Read
+queue bench of the 125 MHz grade").

@@ -107,3 +107,15 @@ B's final netlist, which has no mask, the same run fails at once
 (``test-bench-mask-revc``)::
 
   FAIL bench_mask_revb_final the simulator ended with child process exited abnormally after 5 s, first error: [63300] ERROR ID read 46424531
+
+What the bench does not check
+-----------------------------
+
+The bench cannot fix the exact cycle at which a mask write from the bus takes
+effect, so for a BPM that races the write it checks only that the word takes
+either bit and that both outcomes occur over the run. The access at the core
+reset's release got an ERROR response in every seed tried, so an OKAY answer
+there is not checked. The registers run writes 0x28 back to zero after its
+read-back, a change of its stimulus beyond the ``ID`` and 0x28 checks. The
+misnumbered disabled word of the mask run carries a wrong index, and no word
+with a wrong plane is sent.

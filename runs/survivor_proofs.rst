@@ -12,7 +12,12 @@ unbounded proof on the original RTL, and you can repeat all of them with::
 The targets come from ``tests/survivors/survivors.mk``, and the work lands in
 ``build/survivors``. ``tests/survivors/prove.tcl`` runs Yosys and SymbiYosys
 with one solver process for PDR and two for k-induction, and prints a
-``PASS`` or ``FAIL`` line for each proof.
+``PASS`` or ``FAIL`` line for each proof. CI runs both targets, and
+``prove-survivors-revc`` and ``test-prove-survivors-revc`` run the same
+proofs and bad mutants on revision C's patched RTL.
+
+The mutation check's own verdicts on these mutants vary with the load of the
+machine, so its counts can differ between runs of the same commit.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +122,9 @@ Bad inputs
 
 ``make test-prove-survivors`` runs each proof from the zero start on a copy of
 the RTL with one line changed, under ``build/survivors/bad_*``, and fails
-unless the proof fails with an assertion.
+unless the proof fails with an assertion. The bad mutants of 23 and 100 sit
+in files that revision C's patch changes, so on the patched copies the line
+to change is found by its text, not by its line number.
 
 .. list-table::
    :header-rows: 1
