@@ -859,8 +859,11 @@ design, not by a free load of the builder's nets.
 - Cloned gates. Each of the coefficient memory's 14 clock gates is split, in
   the grade's RTL, into clones of eight registers each, which share their
   gate's enable (56 gates: 24 capture, 24 host read and 8 hold clones). The
-  tree stage places each clone at the centre of its eight registers, so that
-  a clone drives its registers without a buffer.
+  tree stage places each clone at the centre of its eight registers, with one
+  ``sg13g2_buf_8`` beside it that drives them. The kit's only clock gate,
+  ``sg13g2_slgcp_1``, drives eight registers with 0.16 to 0.36 ns of
+  transition at the typical corner, over sign-off's 0.15 ns for a clock pin,
+  and the buffer brings that to 0.06 ns.
 - The builder's tree. OpenROAD's tree builder builds the tree over the plain
   registers and the residual store's two gates, with sinks clustered by
   eight, the kit's fanout limit. It has no skew bound of its own, so the

@@ -11,26 +11,39 @@ if {[llength $clones] == 0} {
   error "cts: no clock gate matches $clock_branch_clones"
 }
 
-# Place each clone at the centre of its registers
-# A clone's eight registers then lie within reach of its output without a
-# buffer, so that its branch is one cell deeper than a plain register's.
+# Place each clone at the centre of its registers, behind a buffer
+# The kit's one clock gate drives eight registers with 0.16 to 0.36 ns of
+# transition at the typical corner, over sign-off's 0.15 ns for a clock pin,
+# so a buffer beside the clone drives them.
+set clone_buffer_master [$db findMaster $clone_buffer]
 foreach clone $clones {
-  set xs {}
-  set ys {}
-  foreach iterm [[[$clone findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-  }
-  if {[llength $xs] == 0} {
+  set gated_net [[$clone findITerm GCLK] getNet]
+  set registers [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $registers] == 0} {
     error "cts: clone gate [$clone getName] drives no register"
   }
-  set master [$clone getMaster]
-  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] - [$master getWidth] / 2}]
-  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] - [$master getHeight] / 2}]
-  $clone setLocation $x $y
+  set xs [lmap iterm $registers {set box [[$iterm getInst] getBBox]; expr {([$box xMin] + [$box xMax]) / 2}}]
+  set ys [lmap iterm $registers {set box [[$iterm getInst] getBBox]; expr {([$box yMin] + [$box yMax]) / 2}}]
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+
+  set name [string map {. _ [ _ ] _ \\ {}} [$clone getName]]_drive
+  set buffer [odb::dbInst_create $block $clone_buffer_master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $out
+  $buffer setPlacementStatus PLACED
+  $buffer setLocation [expr {$x - [$clone_buffer_master getWidth] / 2}] [expr {$y - [$clone_buffer_master getHeight] / 2}]
+  set region [$clone getRegion]
+  if {$region ne "NULL"} {
+    $region addInst $buffer
+  }
+  $clone setLocation [expr {$x - [[$clone getMaster] getWidth]}] [expr {$y - [[$clone getMaster] getHeight] / 2}]
 }
 detailed_placement
 
@@ -42,4 +55,4 @@ foreach clone $clones {
   }
   $clock_pin disconnect
 }
-puts "cts: [llength $clones] clone gates placed at their registers and taken off clk"
+puts "cts: [llength $clones] clone gates placed at their registers, each behind a $clone_buffer, and taken off clk"

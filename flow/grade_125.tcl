@@ -27,6 +27,7 @@ set clock_tree_options {-sink_clustering_size 8}
 
 # The SRAMs and the coefficient memory's clone gates hang on an early branch
 set clock_branch_clones {coef_memory[./]gen_(macro|row)\\?\[[0-9]+\\?\][./]gen_clone\\?\[[0-9]+\\?\]}
+set clone_buffer sg13g2_buf_8
 set builder_delay_stages 1
 set trunk_step 500.0
 set trunk_inset 6.0

@@ -187,59 +187,77 @@ whole cause of the released tree's skew.
      - 0.126 / 0.105 ns
      - 0.726 to 0.799 ns
      - 0.599, 0.546 ns
+   * - 7. each clone behind an ``sg13g2_buf_8`` (``a484d88`` and after)
+     - Attempt 6 met both targets, but sign-off's ``clocks`` check found the
+       448 clone registers' clock transition at 0.159 to 0.359 ns at the
+       typical corner, over its 0.15 ns: the kit's one clock gate drives
+       eight registers too slowly. A buffer at the centre of each clone's
+       registers now drives them (0.060 ns at worst).
+     - 0.135 / 0.096 ns
+     - 0.726 to 0.787 ns
+     - 0.599, 0.546 ns
    * - 6 on the second placement
      - met both targets
      - 0.117 / 0.175 ns
      - 0.721 to 0.767 ns
      - 0.581, 0.532 ns
+   * - 7 on the second placement
+     - met both targets
+     - 0.122 / 0.178 ns
+     - 0.716 to 0.767 ns
+     - 0.589, 0.536 ns
 
 Routed, the tree of attempt 5 had 0.204 ns of skew at the slow corner and
 the SRAMs 0.669 to 0.709 ns (coefficient), 0.449 ns (orbit) and 0.506 ns
-(state), and that of attempt 6 the figures below, both from ``metrics-125``
-on ``build/g24``.
+(state), and those of attempts 6 and 7 the figures below, all from
+``metrics-125`` on ``build/g24``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Released tree (``9eff892``)
-     - Attempt 6, placed
      - Attempt 6, routed
+     - Attempt 7, placed
+     - Attempt 7, routed
    * - ``clk`` skew, slow corner
      - 0.324 ns
-     - 0.126 ns
      - 0.207 ns
+     - 0.135 ns
+     - 0.206 ns
    * - insertion, slow corner
      - 1.492 to 1.816 ns
-     - 1.868 to 1.994 ns
      - 1.768 to 1.975 ns
+     - 1.870 to 2.005 ns
+     - 1.756 to 1.962 ns
    * - ``clk`` skew, fast corner
      - 0.164 ns
-     - 0.105 ns
      - 0.089 ns
+     - 0.096 ns
+     - 0.094 ns
    * - insertion, fast corner
      - 0.624 to 0.788 ns
-     - 0.824 to 0.929 ns
      - 0.741 to 0.830 ns
+     - 0.833 to 0.929 ns
+     - 0.731 to 0.825 ns
    * - coefficient SRAMs 0 to 5
      - 0.576 (SRAM 2) to 0.693 ns
-     - 0.734, 0.729, 0.799, 0.726, 0.777, 0.726 ns
      - 0.726, 0.719, 0.798, 0.705, 0.763, 0.712 ns
+     - 0.728, 0.726, 0.787, 0.772, 0.772, 0.776 ns
+     - 0.722, 0.717, 0.784, 0.753, 0.750, 0.752 ns
    * - orbit, state SRAMs
      - 0.505, 0.572 ns
-     - 0.599, 0.546 ns
      - 0.534, 0.512 ns
+     - 0.599, 0.546 ns
+     - 0.518, 0.495 ns
    * - hold cells
      - not recorded here
-     - 
      - 288 (0.47% of cell area)
-   * - setup, slow / hold, fast (flow's ECO, sign-off's extraction)
      - 
-     - 
-     - +0.422 / +0.033 ns
+     - 277 (0.47%)
 
-The early branch has 127 buffers on the routed tree. Routing added 0.08 ns
-to the skew. The latest registers on the routed tree are those of macro 4's
+The early branch of attempt 7 has 134 buffers, and the clones 56 more. Routing added 0.08 ns
+to the skew. The latest registers on attempt 6's routed tree are those of macro 4's
 capture clones (1.96 to 1.98 ns against a mean of 1.84 ns), which were
 0.04 ns after the mean at the tree stage, so the early branch's long nets
 lose more to routing than the builder's short ones do. The stage's figures
@@ -256,7 +274,9 @@ Second placement
 with the sequencer's cycle count starting at 1, as it was on ``d7620cd``
 before the change that moved the released tree's placement, places it, and
 runs the tree stage, which stops on a miss. On ``build/g24`` its builder had
-0.117 ns of skew and the whole tree met both targets (table above). A second
+0.117 ns of skew and the whole tree met both targets in attempts 6 and 7
+(table above). Its skew at the fast corner, 0.178 ns, is about twice that of
+the first placement, and has no limit. A second
 run of the same netlist and settings gives the same placement and shows
 nothing, so it is not used.
 
