@@ -66,6 +66,7 @@ include scripts/revc_checks.mk
 include tests/survivors/survivors.mk
 include scripts/grade_checks.mk
 include scripts/grade_bench.mk
+include scripts/power.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage
 # that depends on it is redone after an edit and not after a touch or a checkout
@@ -196,7 +197,7 @@ define own_checks_run
 	@echo "PASS: own checks $(1)"
 endef
 
-OWN_CHECKS := reset-sim-rtl reset-sim-synth reset-sim-final metrics
+OWN_CHECKS := reset-sim-rtl reset-sim-synth reset-sim-final metrics power-trace
 
 own-checks:
 	$(call own_checks_run,$(OWN_CHECKS))

@@ -162,8 +162,9 @@ signoff-grade: $(FINAL_GDS)
 	signoff run -j 4 $(CONFIG) -D synth_dir=$(SYNTH_DIR) -D layout_dir=$(LAYOUT_DIR) --out $(SIGNOFF_OUT) \
 	    $(SIGNOFF_FLAGS) || failed="$$failed signoff-$(VARIANT)"; \
 	$(MAKE) --no-print-directory own-checks-$(VARIANT) || failed="$$failed own-checks-$(VARIANT)"; \
+	$(MAKE) --no-print-directory test-grade-checks || failed="$$failed test-grade-checks"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
-	@echo "PASS: $(CONFIG) signed off, own checks pass"
+	@echo "PASS: $(CONFIG) signed off, own checks and their tests pass"
 
 # Hold the floorplan and the placed design to their targets
 check-floorplan: $(LAYOUT_DIR)/floorplan.def $(PLACED_DEF)
