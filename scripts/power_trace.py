@@ -307,9 +307,15 @@ class SignoffRun:
         self.verdict = report.get("verdict", "?")
         self.version = report.get("version", "?")
         self.name = report.get("name", "?")
+        # A whole run also names the DEF that its frozen check compares
+        # with, so take the one that the run copied into its layout folder
         layouts = [(path, digest) for path, digest in report.get("inputs", {}).items() if path.endswith(".def")]
+        copied = self.folder / "layout" / "final.def"
+        if len(layouts) > 1 and copied.is_file():
+            copied_digest = hashlib.sha256(copied.read_bytes()).hexdigest()
+            layouts = [(path, digest) for path, digest in layouts if digest == copied_digest]
         if len(layouts) != 1:
-            raise TraceError(f"{report_path} names {len(layouts)} DEF inputs, not one")
+            raise TraceError(f"{report_path} names {len(layouts)} DEF inputs of the run's layout, not one")
         self.layout_input, self.layout_digest = layouts[0]
         checks = report.get("checks", {})
         if "power" not in checks:
