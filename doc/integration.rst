@@ -894,6 +894,96 @@ held gate input out of the early slew (run record "Hand-off views of
 revisions A and B", section on the speed grade). The check holds every
 layout to 10 ps, so such a difference would fail it.
 
+Power at 80 kHz
+~~~~~~~~~~~~~~~
+
+The grade runs one sample of both planes every 12.5 us. At that rate it
+draws the power below, which you should use to size the supply and the grid.
+The 28.74 mW in the table above is the average over the bench's workload,
+which spends most of its 1.14 ms loading coefficients over the bus and runs
+only twelve samples, so it is not the power in operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the block
+     - Typical, 1.20 V, 25 C
+     - Fast, 1.32 V, -40 C
+   * - ``clk`` tree and clock gates
+     - 9.3 mW
+     - 11.5 mW
+   * - Registers
+     - 30.6 mW
+     - 36.4 mW
+   * - Other logic
+     - 11.2 mW
+     - 13.7 mW
+   * - SRAMs (coefficient SRAMs alone)
+     - 28.1 mW (22.3 mW)
+     - 36.6 mW (29.1 mW)
+   * - Total
+     - 79.4 mW, 66.1 mA
+     - 98.2 mW, 74.4 mA
+
+The figures come from the power trace (``make VARIANT=125
+power-trace-125``, run record "Power of the 125 MHz grade at 80 kHz") on the
+routed layout of release 1.2. It takes the activity of eight back-to-back
+samples of the workload on the routed netlist, one every 12,975 ns, and
+scales their dynamic power to 12,500 ns. That makes the figures upper bounds,
+at most 4% high. The SRAM power is counted from the reads and writes at each
+SRAM's pins with the Liberty energies of the corner, because sign-off's power
+check gives the SRAMs only about a tenth of their energy. Glitch power is not
+included.
+
+The static drop inside the block at this power, with every strap held at the
+supply as in the section "Supply drop", is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Typical
+     - Fast
+   * - ``VDD``
+     - 2.96 mV, 0.247%
+     - 3.22 mV, 0.244%
+   * - ``VSS``
+     - 3.45 mV, 0.287%
+     - 3.75 mV, 0.284%
+
+Of a 3% budget, about 2.7% is left for your grid up to the straps. The rough
+strap estimate of "Supply drop" grows with the current: at 80 kHz and the
+fast corner a strap carries its 1/34 of 74.4 mA, about 2.2 mA, and drops
+about 8 mV (0.6%) when you feed it from one end only and about 2 mV when you
+feed it from both ends.
+
+Changes to the grade in release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is not yet in production, so release 1.3 replaces its netlist,
+layout and hand-off views of release 1.1 under the same name,
+``fofb_engine_125``, and the same footprint. Its outline, pins, pin order,
+SRAM places and orientations and supply straps are still revision A's, so a
+chip floorplan made for release 1.1 takes it unchanged. What changed:
+
+- The RTL splits each of the coefficient memory's 14 clock gates into clones
+  of eight registers (56 gates), under the grade's define. Revision A's RTL
+  elaborates as before.
+- The ``clk`` tree is rebuilt. The SRAMs and the clone gates hang on an
+  early branch of their own, and the tree meets the grade's 0.30 ns of skew
+  and every SRAM's clock advance window, which release 1.1's tree missed
+  (0.324 ns, coefficient SRAM 2 at 0.576 ns). The insertion delay is about
+  0.1 ns later at the slow corner, and every port budget follows it, as
+  Port budgets describes.
+- The netlist, GDS, SPEF, abstract and timing models are therefore new. Take
+  every view of the grade from release 1.3, and do not mix them with release
+  1.1's.
+- The power is given at the grade's 80 kHz sample rate (Power at 80 kHz).
+
+Revisions A, B and C are unchanged, and their views equal release 1.2's.
+Release 1.1's grade is rebuilt from its release commit, ``8c5db53``, with
+``make VARIANT=125 signoff-grade`` in a checkout of that commit.
+
 Revision C
 ----------
 
