@@ -38,3 +38,7 @@ signoff_grade_candidate,fb5a4a1,sign-off,0.134,0.000,0.028,0,0,720916,38285,"gra
 release_1_1,8c5db53,sign-off,0.141,0.000,0.033,0,0,720603,38277,"make signoff --release from a clean checkout, 5,164 s: revision A PASS (30 passed), netlist and DEF byte-identical to release 1.0.1; revision B FAIL on frozen alone (tool row); grade fofb_engine_125 PASS (31 passed), 1,527 / 623 cycles, 28.74 mW; metrics, metrics-revb and metrics-125 fail on their listed misses; every hand-off view reads back. Figures are the grade's"
 signoff_revc_record,187f0d7,sign-off,0.702,0.000,0.030,0,0,693260,37208,"revision C on its build with --record: SIGNOFF PASS (30 passed), 658 of 1,096 instances added, 1,523 / 621 cycles, 20.76 mW, IR 0.157%; metrics-revc fails on coefficient SRAMs 1 and 5 (0.511, 0.513 ns) as listed"
 release_1_2,cad9ced,sign-off,0.702,0.000,0.030,0,0,693264,37208,"make signoff --release from a clean checkout, 8,587 s: revision A PASS (30 passed), netlist and DEF byte-identical to release 1.1; revision B FAIL on frozen alone (tool row); revision C PASS (31 passed), DEF f92e8d9b... as recorded, 658 of 1,096 added; grade PASS (31 passed), DEF as release 1.1; metrics, metrics-revb, metrics-revc and metrics-125 fail on their listed misses; every hand-off view reads back. Figures are revision C's"
+grade_tree_attempt5,d7f5c89,final,0.319,0.000,0.029,0,0,722607,,"grade, early branch and cloned gates, delay buffer below the builder's root (build/g24, flow's ECO with sign-off's extraction): metrics-125 passes, skew 0.204 ns, SRAMs 0.449 to 0.709 ns"
+grade_tree_attempt6,3f716ba,final,0.422,0.000,0.033,0,0,725112,,"grade, SRAMs aimed at their windows' middle (build/g24): metrics-125 passes, skew 0.207 ns, SRAMs 0.512 to 0.798 ns; sign-off's clocks check later found the clone registers' transition over 0.15 ns"
+grade_tree_attempt7,efd5eda,final,0.326,0.000,0.031,0,0,724324,38570,"grade, each clone behind an sg13g2_buf_8 (build/g24): metrics-125 passes, skew 0.206 ns, SRAMs 0.495 to 0.784 ns; sign-off clocks passes, worst clock pin transition 0.060 ns"
+signoff_125_record,b457960,sign-off,0.391,0.000,0.032,0,0,724325,38570,"grade with --record on build/grade_125: SIGNOFF PASS (30 passed), 29.63 mW, mutants 29 of 30 and 19 of 20, coverage 99.10% / 99.50%; own checks pass but power-trace-125, which failed on the whole run's two DEF inputs and passed when run again after the fix of 79882c9"
