@@ -840,21 +840,23 @@ What differs for the chip is the timing and the power:
      - ``build/handoff/revision_125``, timed at 8.0 ns
    * - Power at the typical corner, bench workload
      - 20.62 mW at 9.708 ns
-     - 28.74 mW at 8.0 ns
+     - 29.63 mW at 8.0 ns
    * - Static IR drop, VDD and VSS
      - 0.156% and 0.157%
-     - 0.151% and 0.178%
+     - 0.183% and 0.157%
    * - Constraints
      - ``constraints/fofb_engine_func.sdc``, ``fofb_engine_shift.sdc``
      - ``constraints/fofb_engine_125_func.sdc``, ``fofb_engine_125_shift.sdc``
 
 Each part's power is the figure that the power check of its own sign-off run
 gives at its own period, and the supply drop follows from it. Revision A's is
-that of the sign-off run above, and the grade's that of the release 1.1 run
-of commit ``8c5db53``. The other figures in the sections above are revision
-A's. The grade's ``clk`` insertion is 1.492 to 1.816 ns at the slow corner
-and 0.624 to 0.788 ns at the fast one (own check ``metrics-125`` in the same
-run). Size your grid for the part with the higher power.
+that of the sign-off run above, and the grade's that of the release 1.3
+attempt on ``b457960``.
+The other figures in the sections above are revision A's. The grade's ``clk``
+insertion is 1.756 to 1.962 ns at the slow corner and 0.731 to 0.825 ns at
+the fast one (own check ``metrics-125`` in the same run). These workload
+figures understate the power in operation. Size your grid for the grade's
+power at 80 kHz below.
 
 The grade's hand-off views are in ``build/handoff/revision_125`` and have
 the names of revision A's:
@@ -899,7 +901,7 @@ Power at 80 kHz
 
 The grade runs one sample of both planes every 12.5 us. At that rate it
 draws the power below, which you should use to size the supply and the grid.
-The 28.74 mW in the table above is the average over the bench's workload,
+The 29.63 mW in the table above is the average over the bench's workload,
 which spends most of its 1.14 ms loading coefficients over the bus and runs
 only twelve samples, so it is not the power in operation.
 
@@ -910,24 +912,24 @@ only twelve samples, so it is not the power in operation.
      - Typical, 1.20 V, 25 C
      - Fast, 1.32 V, -40 C
    * - ``clk`` tree and clock gates
-     - 9.3 mW
-     - 11.5 mW
+     - 10.1 mW
+     - 12.5 mW
    * - Registers
      - 30.6 mW
-     - 36.4 mW
+     - 36.3 mW
    * - Other logic
-     - 11.2 mW
-     - 13.7 mW
+     - 11.5 mW
+     - 13.9 mW
    * - SRAMs (coefficient SRAMs alone)
      - 28.1 mW (22.3 mW)
      - 36.6 mW (29.1 mW)
    * - Total
-     - 79.4 mW, 66.1 mA
-     - 98.2 mW, 74.4 mA
+     - 80.3 mW, 66.9 mA
+     - 99.4 mW, 75.3 mA
 
 The figures come from the power trace (``make VARIANT=125
 power-trace-125``, run record "Power of the 125 MHz grade at 80 kHz") on the
-routed layout of release 1.2. It takes the activity of eight back-to-back
+routed layout of ``b457960``, in the run of the release 1.3 attempt. It takes the activity of eight back-to-back
 samples of the workload on the routed netlist, one every 12,975 ns, and
 scales their dynamic power to 12,500 ns. That makes the figures upper bounds,
 at most 4% high. The SRAM power is counted from the reads and writes at each
@@ -945,22 +947,22 @@ supply as in the section "Supply drop", is:
      - Typical
      - Fast
    * - ``VDD``
-     - 2.96 mV, 0.247%
-     - 3.22 mV, 0.244%
+     - 3.40 mV, 0.283%
+     - 3.67 mV, 0.278%
    * - ``VSS``
-     - 3.45 mV, 0.287%
-     - 3.75 mV, 0.284%
+     - 3.28 mV, 0.273%
+     - 3.53 mV, 0.267%
 
 Of a 3% budget, about 2.7% is left for your grid up to the straps. The rough
 strap estimate of "Supply drop" grows with the current: at 80 kHz and the
-fast corner a strap carries its 1/34 of 74.4 mA, about 2.2 mA, and drops
+fast corner a strap carries its 1/34 of 75.3 mA, about 2.2 mA, and drops
 about 8 mV (0.6%) when you feed it from one end only and about 2 mV when you
 feed it from both ends.
 
 Changes to the grade in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade is not yet in production, so release 1.3 replaces its netlist,
+The grade is not yet in production, so release 1.3 will replace its netlist,
 layout and hand-off views of release 1.1 under the same name,
 ``fofb_engine_125``, and the same footprint. Its outline, pins, pin order,
 SRAM places and orientations and supply straps are still revision A's, so a
@@ -976,8 +978,9 @@ chip floorplan made for release 1.1 takes it unchanged. What changed:
   0.1 ns later at the slow corner, and every port budget follows it, as
   Port budgets describes.
 - The netlist, GDS, SPEF, abstract and timing models are therefore new. Take
-  every view of the grade from release 1.3, and do not mix them with release
-  1.1's.
+  every view of the grade from release 1.3 once it is made, and do not mix
+  them with release 1.1's. Its first attempt failed the read-back of the
+  views (run record "Release 1.3 run").
 - The power is given at the grade's 80 kHz sample rate (Power at 80 kHz).
 
 Revisions A, B and C are unchanged, and their views equal release 1.2's.
