@@ -7,6 +7,52 @@ load_stage repair
 set report_dir $layout_dir/reports
 file mkdir $report_dir
 
+# Remove the buffers and inverters that drive nothing
+# The scan stitching takes each flop's scan input off the net that synthesis
+# gave it. Where a placement repair buffer drove only that pin, the buffer is
+# left without a load; the later repairs remove some of them and not others.
+# Such a driver has no wire, so extraction writes no parasitics for it. A
+# buffer's input net is visited again, since its own driver may be left
+# without a load in turn.
+set block [ord::get_db_block]
+set unloaded 0
+set pending {}
+foreach inst [$block getInsts] {
+  lappend pending [$inst getName]
+}
+for {set index 0} {$index < [llength $pending]} {incr index} {
+  set inst [$block findInst [lindex $pending $index]]
+  if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output NULL
+  set input NULL
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set output [$iterm getNet]
+    } elseif {[$iterm isInputSignal]} {
+      set input [$iterm getNet]
+    }
+  }
+  if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+    continue
+  }
+  puts "groute: [$inst getName] drives nothing and is removed"
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  if {$input ne "NULL"} {
+    foreach iterm [$input getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pending [[$iterm getInst] getName]
+      }
+    }
+  }
+  incr unloaded
+}
+puts "groute: $unloaded buffers and inverters without a load removed"
+
 # Keep room for detailed routing
 # Metal2 and Metal3 keep the most in hand, since the cell pins and the SRAM
 # pin escapes crowd them. The lane rows draw slots from all three macros of
