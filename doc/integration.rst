@@ -806,8 +806,8 @@ above hold for both.
 .. image:: layout_125.png
    :width: 480
 
-The picture shows the grade's routed block with its clock trees (``make
-VARIANT=125 layout-picture``).
+The picture shows the grade's routed block of release 1.3 with its clock
+trees (``make VARIANT=125 layout-picture`` on ``8de64fc``).
 
 What differs for the chip is the timing and the power:
 
@@ -840,7 +840,7 @@ What differs for the chip is the timing and the power:
      - ``build/handoff/revision_125``, timed at 8.0 ns
    * - Power at the typical corner, bench workload
      - 20.62 mW at 9.708 ns
-     - 29.63 mW at 8.0 ns
+     - 29.64 mW at 8.0 ns
    * - Static IR drop, VDD and VSS
      - 0.156% and 0.157%
      - 0.183% and 0.157%
@@ -850,10 +850,10 @@ What differs for the chip is the timing and the power:
 
 Each part's power is the figure that the power check of its own sign-off run
 gives at its own period, and the supply drop follows from it. Revision A's is
-that of the sign-off run above, and the grade's that of the release 1.3
-attempt on ``b457960``.
+that of the sign-off run above, and the grade's that of the release 1.3 run
+of ``8de64fc``.
 The other figures in the sections above are revision A's. The grade's ``clk``
-insertion is 1.756 to 1.962 ns at the slow corner and 0.731 to 0.825 ns at
+insertion is 1.758 to 1.969 ns at the slow corner and 0.731 to 0.827 ns at
 the fast one (own check ``metrics-125`` in the same run). These workload
 figures understate the power in operation. Size your grid for the grade's
 power at 80 kHz below.
@@ -901,7 +901,7 @@ Power at 80 kHz
 
 The grade runs one sample of both planes every 12.5 us. At that rate it
 draws the power below, which you should use to size the supply and the grid.
-The 29.63 mW in the table above is the average over the bench's workload,
+The 29.64 mW in the table above is the average over the bench's workload,
 which spends most of its 1.14 ms loading coefficients over the bus and runs
 only twelve samples, so it is not the power in operation.
 
@@ -929,8 +929,8 @@ only twelve samples, so it is not the power in operation.
 
 The figures come from the power trace (``make VARIANT=125
 power-trace-125``, run record "Power of the 125 MHz grade at 80 kHz") on the
-routed layout of ``b457960``, in the run of the release 1.3 attempt. It takes the activity of eight back-to-back
-samples of the workload on the routed netlist, one every 12,975 ns, and
+routed layout of ``8de64fc``, in the release 1.3 run. It takes the activity
+of eight back-to-back samples of the workload on the routed netlist, one every 12,975 ns, and
 scales their dynamic power to 12,500 ns. That makes the figures upper bounds,
 at most 4% high. The SRAM power is counted from the reads and writes at each
 SRAM's pins with the Liberty energies of the corner, because sign-off's power
@@ -947,11 +947,11 @@ supply as in the section "Supply drop", is:
      - Typical
      - Fast
    * - ``VDD``
-     - 3.40 mV, 0.283%
-     - 3.67 mV, 0.278%
+     - 3.44 mV, 0.286%
+     - 3.71 mV, 0.281%
    * - ``VSS``
-     - 3.28 mV, 0.273%
-     - 3.53 mV, 0.267%
+     - 3.24 mV, 0.270%
+     - 3.49 mV, 0.265%
 
 Of a 3% budget, about 2.7% is left for your grid up to the straps. The rough
 strap estimate of "Supply drop" grows with the current: at 80 kHz and the
@@ -962,7 +962,7 @@ feed it from both ends.
 Changes to the grade in release 1.3
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The grade is not yet in production, so release 1.3 will replace its netlist,
+The grade is not yet in production, so release 1.3 replaces its netlist,
 layout and hand-off views of release 1.1 under the same name,
 ``fofb_engine_125``, and the same footprint. Its outline, pins, pin order,
 SRAM places and orientations and supply straps are still revision A's, so a
@@ -978,9 +978,10 @@ chip floorplan made for release 1.1 takes it unchanged. What changed:
   0.1 ns later at the slow corner, and every port budget follows it, as
   Port budgets describes.
 - The netlist, GDS, SPEF, abstract and timing models are therefore new. Take
-  every view of the grade from release 1.3 once it is made, and do not mix
-  them with release 1.1's. Its first attempt failed the read-back of the
-  views (run record "Release 1.3 run").
+  every view of the grade from release 1.3, and do not mix them with release
+  1.1's. They read back in the release run (run record "Release 1.3 run");
+  its first attempt had failed the read-back on two buffers without a load,
+  which the flow now removes before global routing.
 - The power is given at the grade's 80 kHz sample rate (Power at 80 kHz).
 
 Revisions A, B and C are unchanged, and their views equal release 1.2's.

@@ -256,6 +256,13 @@ the SRAMs 0.669 to 0.709 ns (coefficient), 0.449 ns (orbit) and 0.506 ns
      - 
      - 277 (0.47%)
 
+Release 1.3 (``8de64fc``, run record "Release 1.3 run") routes attempt 7's
+tree after the global routing stage has removed two inverters that drove
+nothing. There the skew is 0.211 ns over 1.758 to 1.969 ns at the slow
+corner and 0.096 ns over 0.731 to 0.827 ns at the fast one, the coefficient
+SRAMs are 0.726, 0.718, 0.784, 0.749, 0.748 and 0.757 ns ahead, the orbit
+and state SRAMs 0.514 and 0.496 ns, with 277 hold cells (0.47%).
+
 The early branch of attempt 7 has 134 buffers, and the clones 56 more. Routing added 0.08 ns
 to the skew. The latest registers on attempt 6's routed tree are those of macro 4's
 capture clones (1.96 to 1.98 ns against a mean of 1.84 ns), which were

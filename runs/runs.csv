@@ -43,3 +43,6 @@ grade_tree_attempt6,3f716ba,final,0.422,0.000,0.033,0,0,725112,,"grade, SRAMs ai
 grade_tree_attempt7,efd5eda,final,0.326,0.000,0.031,0,0,724324,38570,"grade, each clone behind an sg13g2_buf_8 (build/g24): metrics-125 passes, skew 0.206 ns, SRAMs 0.495 to 0.784 ns; sign-off clocks passes, worst clock pin transition 0.060 ns"
 signoff_125_record,b457960,sign-off,0.391,0.000,0.032,0,0,724325,38570,"grade with --record on build/grade_125: SIGNOFF PASS (30 passed), 29.63 mW, mutants 29 of 30 and 19 of 20, coverage 99.10% / 99.50%; own checks pass but power-trace-125, which failed on the whole run's two DEF inputs and passed when run again after the fix of 79882c9"
 release_1_3_attempt,b457960,sign-off,0.391,0.000,0.032,0,0,724325,38570,"make signoff --release from a clean checkout, 8,883 s: revision A PASS (30), B FAIL on frozen alone, C PASS (31), grade PASS (31, record 18 of 18), A/B/C layouts byte-identical to release 1.2, grade DEF a69ea87a... as recorded; every grade own check passes; the grade's hand-off read-back fails (2 repair buffers without parasitics), so not released. Figures are the grade's"
+grade_unloaded_drivers,5740a21,final,0.309,0.000,0.029,0,0,724318,38568,"grade from global routing on build/grade_125 after the stage removes buffers and inverters without a load: rebuffer5680 and rebuffer6453 removed, revision A none (final DEF stays f3a47268...); flow's figures; metrics-125 passes, skew 0.211 ns; handoff-125 reads back"
+signoff_125_record2,5740a21,sign-off,0.375,0.000,0.032,0,0,724318,38568,"grade with --record on build/grade_125: SIGNOFF PASS (30 passed), 29.64 mW, mutants 29 of 30 and 19 of 20, coverage 99.10% / 99.50%; every own check and test-grade-checks pass; rows committed as 8de64fc"
+release_1_3,8de64fc,sign-off,0.375,0.000,0.032,0,0,724318,38568,"make signoff --release from a clean checkout, 8,507 s: revision A PASS (30), B FAIL on frozen alone, C PASS (31), grade PASS (31, record 18 of 18); A/B/C layouts byte-identical to release 1.2, grade DEF 05ce0239... as recorded; every grade own check passes; every part's hand-off views read back. Figures are the grade's"
