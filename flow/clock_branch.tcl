@@ -50,16 +50,7 @@ set root [lindex $root_buffers 0]
 for {set index 0} {$index < $builder_delay_stages} {incr index} {
   set root_net [[$root findITerm X] getNet]
   set loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  set delay [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clock_root_delay_$index]
-  set out [odb::dbNet_create $block clock_root_delay_${index}_net]
-  $out setSigType CLOCK
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$delay findITerm A] connect $root_net
-  [$delay findITerm X] connect $out
-  $delay setPlacementStatus PLACED
+  set delay [drive_through_buffer [$db findMaster sg13g2_buf_16] clock_root_delay_$index $root_net $loads]
   $delay setLocation [[$root getBBox] xMin] [[$root getBBox] yMax]
   set root $delay
 }

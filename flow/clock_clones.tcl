@@ -28,16 +28,7 @@ foreach clone $clones {
   set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 
   set name [string map {. _ [ _ ] _ \\ {}} [$clone getName]]_drive
-  set buffer [odb::dbInst_create $block $clone_buffer_master $name]
-  set out [odb::dbNet_create $block ${name}_net]
-  $out setSigType CLOCK
-  foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $out
-  }
-  [$buffer findITerm A] connect $gated_net
-  [$buffer findITerm X] connect $out
-  $buffer setPlacementStatus PLACED
+  set buffer [drive_through_buffer $clone_buffer_master $name $gated_net $registers]
   $buffer setLocation [expr {$x - [$clone_buffer_master getWidth] / 2}] [expr {$y - [$clone_buffer_master getHeight] / 2}]
   set region [$clone getRegion]
   if {$region ne "NULL"} {

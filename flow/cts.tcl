@@ -12,6 +12,23 @@ proc instance_pin {inst pin} {
   return [get_pins -of_objects [get_cells [get_full_name [sta::find_instance [$inst getName]]]] -filter "name == $pin"]
 }
 
+# Put a clock buffer between a net and some of its loads
+# The buffer and its output net take the given name; the caller places it.
+proc drive_through_buffer {master name input_net loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set out [odb::dbNet_create $block ${name}_net]
+  $out setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $out
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
 # Find the registers around each SRAM
 # They launch the worst hold path into each SRAM input or capture a path
 # from its clock pin, whatever logic lies between. They are found while the

@@ -297,6 +297,16 @@ def tcl_list(text):
     return [item.replace("\\", "") for item in re.findall(r'"([^"]*)"', text)]
 
 
+def script_list(script, variable, what):
+    """The list that a script of the run sets a variable to."""
+    if not script.is_file():
+        raise TraceError(f"{script} is missing")
+    found = re.search(rf"set ::so::{variable} \[list (.*)\]", script.read_text())
+    if not found:
+        raise TraceError(f"{script} {what}")
+    return tcl_list(found.group(1))
+
+
 class SignoffRun:
     def __init__(self, folder, need_ir):
         self.folder = Path(folder)
@@ -347,13 +357,7 @@ class SignoffRun:
             raise TraceError(f"{report_path} has no ir section with a drop on each supply")
 
         # Liberty files that the check read, as read and as named
-        script = self.folder / "power" / "power.tcl"
-        if not script.is_file():
-            raise TraceError(f"{script} is missing")
-        found = re.search(r"set ::so::libs \[list (.*)\]", script.read_text())
-        if not found:
-            raise TraceError(f"{script} names no Liberty files")
-        self.libraries = tcl_list(found.group(1))
+        self.libraries = script_list(self.folder / "power" / "power.tcl", "libs", "names no Liberty files")
         for library in self.libraries:
             if not Path(library).is_file():
                 raise TraceError(f"Liberty file {library} that the check read is missing")
@@ -422,13 +426,7 @@ class SignoffRun:
         return files
 
     def ohms(self):
-        script = self.folder / "ir" / "VDD.tcl"
-        if not script.is_file():
-            raise TraceError(f"{script} is missing")
-        found = re.search(r"set ::so::ohms \[list (.*)\]", script.read_text())
-        if not found:
-            raise TraceError(f"{script} gives no layer resistances")
-        return tcl_list(found.group(1))
+        return script_list(self.folder / "ir" / "VDD.tcl", "ohms", "gives no layer resistances")
 
 
 # Simulation of the workload on the routed netlist

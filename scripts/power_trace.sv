@@ -17,39 +17,20 @@ module power_trace_top;
   wire       macro_clk [MACROS];
   wire [2:0] macro_state [MACROS];
 
-  assign macro_clk[0] = bench.dut.\u_coef_memory.gen_macro[0].u_sram.u_macro .A_CLK;
-  assign macro_clk[1] = bench.dut.\u_coef_memory.gen_macro[1].u_sram.u_macro .A_CLK;
-  assign macro_clk[2] = bench.dut.\u_coef_memory.gen_macro[2].u_sram.u_macro .A_CLK;
-  assign macro_clk[3] = bench.dut.\u_coef_memory.gen_macro[3].u_sram.u_macro .A_CLK;
-  assign macro_clk[4] = bench.dut.\u_coef_memory.gen_macro[4].u_sram.u_macro .A_CLK;
-  assign macro_clk[5] = bench.dut.\u_coef_memory.gen_macro[5].u_sram.u_macro .A_CLK;
-  assign macro_clk[6] = bench.dut.\u_orbit_arbiter.u_sram.u_macro .A_CLK;
-  assign macro_clk[7] = bench.dut.\u_state_arbiter.u_sram.u_macro .A_CLK;
+  // The flat netlist names each macro by one escaped identifier, which no
+  // loop can index, so a macro taps one instance at a time.
+`define POWER_TRACE_TAP(index, instance) \
+  assign macro_clk[index] = bench.dut.instance .A_CLK; \
+  assign macro_state[index] = {bench.dut.instance .A_MEN, bench.dut.instance .A_WEN, bench.dut.instance .A_REN};
 
-  assign macro_state[0] = {bench.dut.\u_coef_memory.gen_macro[0].u_sram.u_macro .A_MEN,
-                           bench.dut.\u_coef_memory.gen_macro[0].u_sram.u_macro .A_WEN,
-                           bench.dut.\u_coef_memory.gen_macro[0].u_sram.u_macro .A_REN};
-  assign macro_state[1] = {bench.dut.\u_coef_memory.gen_macro[1].u_sram.u_macro .A_MEN,
-                           bench.dut.\u_coef_memory.gen_macro[1].u_sram.u_macro .A_WEN,
-                           bench.dut.\u_coef_memory.gen_macro[1].u_sram.u_macro .A_REN};
-  assign macro_state[2] = {bench.dut.\u_coef_memory.gen_macro[2].u_sram.u_macro .A_MEN,
-                           bench.dut.\u_coef_memory.gen_macro[2].u_sram.u_macro .A_WEN,
-                           bench.dut.\u_coef_memory.gen_macro[2].u_sram.u_macro .A_REN};
-  assign macro_state[3] = {bench.dut.\u_coef_memory.gen_macro[3].u_sram.u_macro .A_MEN,
-                           bench.dut.\u_coef_memory.gen_macro[3].u_sram.u_macro .A_WEN,
-                           bench.dut.\u_coef_memory.gen_macro[3].u_sram.u_macro .A_REN};
-  assign macro_state[4] = {bench.dut.\u_coef_memory.gen_macro[4].u_sram.u_macro .A_MEN,
-                           bench.dut.\u_coef_memory.gen_macro[4].u_sram.u_macro .A_WEN,
-                           bench.dut.\u_coef_memory.gen_macro[4].u_sram.u_macro .A_REN};
-  assign macro_state[5] = {bench.dut.\u_coef_memory.gen_macro[5].u_sram.u_macro .A_MEN,
-                           bench.dut.\u_coef_memory.gen_macro[5].u_sram.u_macro .A_WEN,
-                           bench.dut.\u_coef_memory.gen_macro[5].u_sram.u_macro .A_REN};
-  assign macro_state[6] = {bench.dut.\u_orbit_arbiter.u_sram.u_macro .A_MEN,
-                           bench.dut.\u_orbit_arbiter.u_sram.u_macro .A_WEN,
-                           bench.dut.\u_orbit_arbiter.u_sram.u_macro .A_REN};
-  assign macro_state[7] = {bench.dut.\u_state_arbiter.u_sram.u_macro .A_MEN,
-                           bench.dut.\u_state_arbiter.u_sram.u_macro .A_WEN,
-                           bench.dut.\u_state_arbiter.u_sram.u_macro .A_REN};
+  `POWER_TRACE_TAP(0, \u_coef_memory.gen_macro[0].u_sram.u_macro )
+  `POWER_TRACE_TAP(1, \u_coef_memory.gen_macro[1].u_sram.u_macro )
+  `POWER_TRACE_TAP(2, \u_coef_memory.gen_macro[2].u_sram.u_macro )
+  `POWER_TRACE_TAP(3, \u_coef_memory.gen_macro[3].u_sram.u_macro )
+  `POWER_TRACE_TAP(4, \u_coef_memory.gen_macro[4].u_sram.u_macro )
+  `POWER_TRACE_TAP(5, \u_coef_memory.gen_macro[5].u_sram.u_macro )
+  `POWER_TRACE_TAP(6, \u_orbit_arbiter.u_sram.u_macro )
+  `POWER_TRACE_TAP(7, \u_state_arbiter.u_sram.u_macro )
 
   // Count the state that each clock edge presents to the macro
   // The enables are taken at the falling edge, half a cycle after the
