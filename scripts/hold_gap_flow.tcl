@@ -32,14 +32,39 @@ proc reference_pins {} {
       dict set found $braced$bare $clock
     }
   }
+  if {![dict size $found]} {
+    puts "FAIL hold_gap: no -reference_pin in $layout_dir/hold_gap.sdc"
+    exit 1
+  }
+  return $found
+}
+
+# Clock arrivals of a clock's registers, {corner {pin ns}}
+# The SDC's helper defines sinks in a session without OpenSTA's inner
+# commands, and measure (in seconds) in one with them, so take whichever
+# this session has.
+proc register_arrivals {clock} {
+  if {[llength [info commands ::clock_arrival::sinks]]} {
+    return [::clock_arrival::sinks $clock]
+  }
+  if {![llength [info commands ::clock_arrival::measure]]} {
+    puts "FAIL hold_gap: the SDC's helper gave no clock arrivals"
+    exit 1
+  }
+  set found {}
+  dict for {pin corners} [lindex [::clock_arrival::measure $clock] 1] {
+    dict for {corner seconds} $corners {
+      dict set found $corner $pin [sta::time_sta_ui $seconds]
+    }
+  }
   return $found
 }
 
 # Print the mean clock arrival and that of each pin, as the SDC's helper sees them
 proc report_arrivals {label pins} {
   foreach clock [lsort -unique [dict values $pins]] {
-    dict for {corner latencies} [::clock_arrival::sinks $clock] {
-      set mean [::clock_arrival::mean $latencies]
+    dict for {corner latencies} [register_arrivals $clock] {
+      set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
       puts [format "hold_gap: %s %s %s mean %.4f ns over %d registers" $label $clock $corner $mean [dict size $latencies]]
       dict for {pin latency} $latencies {
         set pin_name [get_full_name $pin]
