@@ -279,6 +279,29 @@ foreach tie $ties {
 }
 puts "place: $retied inputs tied directly, $removed buffers and inverters of tie chains removed"
 
+# Keep the revision bits' tie cells
+# Repair merges tie cells whose loads a neighbouring tie cell could serve,
+# which would take away the open cell of each revision bit that a metal
+# change moves the bit to. Each bit's two cells are held untouched, and the
+# open one is put beside the driving one.
+set revision_ties {}
+foreach inst [$block getInsts] {
+  if {[string match {*gen_revision_bit*u_tie_*} [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend revision_ties $inst
+  }
+}
+foreach inst $revision_ties {
+  if {[string match *u_tie_low [$inst getName]]} {
+    set partner [$block findInst [regsub {u_tie_low$} [$inst getName] u_tie_high]]
+    if {$partner eq "NULL"} {
+      error "place: no tie-high cell beside [$inst getName]"
+    }
+    lassign [$partner getLocation] x y
+    $inst setLocation [expr {$x + [[$partner getMaster] getWidth]}] $y
+  }
+}
+
 # Buffer the ports
 buffer_ports -inputs -outputs
 
@@ -316,6 +339,13 @@ repair_with_test_ports
 # Legalize
 detailed_placement
 check_placement -verbose
+
+# Fix the revision bits' tie cells where they stand
+foreach inst $revision_ties {
+  $inst setPlacementStatus FIRM
+  lassign [$inst getLocation] x y
+  puts [format "place: %s at %.2f %.2f um" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
 
 # Report timing by unit
 estimate_parasitics -placement

@@ -185,12 +185,29 @@ module fofb_access_port (
     end
   end
 
+`ifdef FOFB_GRADE_125
+  // Take ID bits 3:0 from tie cells, which a metal change can swap
+  logic [3:0] revision_bits;
+
+  for (genvar bit_index = 0; bit_index < 4; bit_index++) begin : gen_revision_bit
+    fofb_revision_bit #(
+      .VALUE (BLOCK_ID[bit_index])
+    ) u_bit (
+      .value (revision_bits[bit_index])
+    );
+  end
+
+`endif
   // Select register read data
   logic [31:0] register_rdata;
 
   always_comb begin
     case (register_index)
+`ifdef FOFB_GRADE_125
+      INDEX_ID:              register_rdata = {BLOCK_ID[31:4], revision_bits};
+`else
       INDEX_ID:              register_rdata = BLOCK_ID;
+`endif
       INDEX_CONTROL:         register_rdata = {29'd0, 1'b0, init_pending, ctrl_enable};
       INDEX_SHIFT:           register_rdata = {19'd0, model_shift, 3'd0, ctrl_shift};
       INDEX_STATUS:          register_rdata = {29'd0, input_done, sample_busy, init_busy};
