@@ -68,6 +68,7 @@ include scripts/grade_checks.mk
 include scripts/grade_bench.mk
 include scripts/power.mk
 include scripts/revision_bits.mk
+include scripts/spares.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage
 # that depends on it is redone after an edit and not after a touch or a checkout

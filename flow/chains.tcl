@@ -1,7 +1,13 @@
 # Scan chains
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage place
+
+# Start from the stage that the settings name, so that a variant's spare
+# flops are stitched with the others
+if {![info exists chains_input]} {
+  set chains_input place
+}
+load_stage $chains_input
 
 set block [ord::get_db_block]
 set db [ord::get_db]

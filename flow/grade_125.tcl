@@ -8,6 +8,31 @@ set timing_views signoff
 # the same place on the chip.
 set floorplan_reference $::env(LAYOUT_REFERENCE)
 
+# Spare cells
+# Clusters stand on a grid over the free standard-cell area. Each takes the
+# mix below, counted from the grade's netlist, with enough tie-low cells that
+# none drives more than the kit's fanout limit of eight inputs.
+set spare_pitch 170.0
+set spare_mix {
+  sg13g2_nand2_1 2
+  sg13g2_nor2_1 2
+  sg13g2_and2_1 2
+  sg13g2_inv_2 2
+  sg13g2_or2_1 1
+  sg13g2_a21oi_1 1
+  sg13g2_o21ai_1 1
+  sg13g2_a22oi_1 1
+  sg13g2_mux2_1 1
+  sg13g2_xor2_1 1
+  sg13g2_buf_4 1
+  sg13g2_sdfrbp_1 1
+  sg13g2_antennanp 1
+}
+set spare_tie_fanout 8
+
+# The scan chains are stitched after the spares enter
+set chains_input spares
+
 # Clock tree
 # Each SRAM type is clocked ahead of its registers by the aim below, at the
 # slow corner, within its window from the specification.
@@ -28,7 +53,12 @@ set clock_tree_options {-sink_clustering_size 8}
 # The SRAMs and the coefficient memory's clone gates hang on an early branch
 set clock_branch_clones {coef_memory[./]gen_(macro|row)\\?\[[0-9]+\\?\][./]gen_clone\\?\[[0-9]+\\?\]}
 set clone_buffer sg13g2_buf_8
-set builder_delay_stages 1
+
+# Two delay stages lead into the builder's tree. With one, the netlist with
+# the revision bits (with or without spares) placed the builder's registers
+# about 0.05 ns earlier than release 1.3 did, and coefficient SRAM 0's leg,
+# already down to one stage, stayed 0.08 ns late, at 0.67 ns of advance.
+set builder_delay_stages 2
 set trunk_step 500.0
 set trunk_inset 6.0
 set guess_stage_delay 0.08

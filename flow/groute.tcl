@@ -13,7 +13,7 @@ file mkdir $report_dir
 # left without a load; the later repairs remove some of them and not others.
 # Such a driver has no wire, so extraction writes no parasitics for it. A
 # buffer's input net is visited again, since its own driver may be left
-# without a load in turn.
+# without a load in turn. Spare cells have open outputs and stay.
 set block [ord::get_db_block]
 set unloaded 0
 set pending {}
@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
 }
 for {set index 0} {$index < [llength $pending]} {incr index} {
   set inst [$block findInst [lindex $pending $index]]
-  if {$inst eq "NULL" || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+  if {$inst eq "NULL" || [string match spare_* [$inst getName]]
+      || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
     continue
   }
   set output NULL

@@ -40,7 +40,7 @@ $(REVISION_A_DIR)/floorplan.def:
 	$(MAKE) --no-print-directory VARIANT= BUILD=build floorplan
 endif
 
-.PHONY: floorplan scan pdn place chains cts repair groute route eco gds scan-shift test-scan-shift revb-forecast \
+.PHONY: floorplan scan pdn place spares chains cts repair groute route eco gds scan-shift test-scan-shift revb-forecast \
         check-floorplan check-floorplan-bad layout-picture signoff signoff-grade
 
 # Run one stage: $(1) stage name, $(2) script
@@ -68,7 +68,15 @@ $(eval $(call layout_stage,floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST) $(LAYO
 $(eval $(call layout_stage,scan,flow/scan_swap.tcl,$(LAYOUT_DIR)/floorplan.odb))
 $(eval $(call layout_stage,pdn,flow/pdn.tcl,$(LAYOUT_DIR)/scan.odb))
 $(eval $(call layout_stage,place,flow/place.tcl,$(LAYOUT_DIR)/pdn.odb,$(PLACED_NETLIST)))
-$(eval $(call layout_stage,chains,flow/chains.tcl,$(LAYOUT_DIR)/place.odb,$(LAYOUT_DIR)/chains.v $(SCAN_CHAINS)))
+
+# The grade places its spare cells after placement, and its chains start there
+CHAINS_INPUT := $(LAYOUT_DIR)/place.odb
+ifeq ($(VARIANT),125)
+CHAINS_INPUT := $(LAYOUT_DIR)/spares.odb
+$(eval $(call layout_stage,spares,flow/spares.tcl,$(LAYOUT_DIR)/place.odb))
+spares: $(LAYOUT_DIR)/spares.odb
+endif
+$(eval $(call layout_stage,chains,flow/chains.tcl,$(CHAINS_INPUT),$(LAYOUT_DIR)/chains.v $(SCAN_CHAINS)))
 $(eval $(call layout_stage,cts,flow/cts.tcl,$(LAYOUT_DIR)/chains.odb flow/clock_clones.tcl flow/clock_branch.tcl))
 $(eval $(call layout_stage,repair,flow/repair.tcl,$(LAYOUT_DIR)/cts.odb))
 $(eval $(call layout_stage,groute,flow/groute.tcl,$(LAYOUT_DIR)/repair.odb))

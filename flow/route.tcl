@@ -21,16 +21,48 @@ check_antennas -report_file $report_dir/route_antennas.rpt
 
 # Reroute the nets of the violations that the router left
 # Where the settings allow rounds, each round takes the wires of the nets that
-# a violation names off and routes them again from their global routes.
+# a violation names off and routes them again from their global routes. The
+# same two nets alone can tie the same knot again, so the signal nets of the
+# cells and SRAM pins within 30 um of each violation are taken off too. A
+# spacing knot between two state SRAM pins stayed through two rounds with a
+# reach of 3 and of 10 um, and cleared at 30 um (36 nets).
+proc box_overlaps {rect box} {
+  lassign $box x_low y_low x_high y_high
+  return [expr {[$rect xMax] >= $x_low && [$rect xMin] <= $x_high && [$rect yMax] >= $y_low && [$rect yMin] <= $y_high}]
+}
+
 proc violation_nets {report} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(30.0 * $dbu)}]
   set handle [open $report]
-  set names [regexp -all -inline -line {net:(\S+)} [read $handle]]
+  set text [read $handle]
   close $handle
   set nets {}
-  foreach {match name} $names {
-    set net [[ord::get_db_block] findNet $name]
+  foreach {match name} [regexp -all -inline -line {net:(\S+)} $text] {
+    set net [$block findNet $name]
     if {$net ne "NULL" && $net ni $nets} {
       lappend nets $net
+    }
+  }
+  foreach {match x_low y_low x_high y_high} [regexp -all -inline -line \
+      {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set box [list [expr {round($x_low * $dbu) - $reach}] [expr {round($y_low * $dbu) - $reach}] \
+      [expr {round($x_high * $dbu) + $reach}] [expr {round($y_high * $dbu) + $reach}]]
+    foreach inst [$block getInsts] {
+      if {![box_overlaps [$inst getBBox] $box]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || $net in $nets} {
+          continue
+        }
+        if {[[$inst getMaster] isBlock] && ![box_overlaps [$iterm getBBox] $box]} {
+          continue
+        }
+        lappend nets $net
+      }
     }
   }
   return $nets

@@ -1,9 +1,9 @@
 # Own checks of the 125 MHz grade
 
 GRADE_OWN_CHECKS := reset-sim-rtl-125 reset-sim-synth-125 reset-sim-final-125 metrics-125 check-floorplan-125 \
-    scan-shift-125 equiv-125 bench-queue-125 tree-second-placement-125 power-trace-125 check-revision-bits
+    scan-shift-125 equiv-125 bench-queue-125 tree-second-placement-125 power-trace-125 check-spares check-revision-bits
 GRADE_TESTS := test-reset-sim-125 test-metrics-125 test-tree-stop-125 test-floorplan-125 test-scan-shift-125 test-pending-125 \
-    test-power-trace-125 test-revision-bits
+    test-power-trace-125 test-spares test-revision-bits
 
 .PHONY: $(GRADE_OWN_CHECKS) $(GRADE_TESTS) own-checks-125 test-grade-checks tree-second-placement-125
 

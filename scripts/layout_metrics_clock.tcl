@@ -135,13 +135,16 @@ proc measure {} {
   set block [ord::get_db_block]
   set idle 0
   foreach line [lrange $lines $first+1 $last-1] {
-    set name [string map {\\ {}} [string trim $line]]
+    set escaped [string trim $line]
+    set name [string map {\\ {}} $escaped]
     if {$name eq ""} {
       continue
     }
     set driver [$block findBTerm $name]
-    if {$driver eq "NULL"} {
-      set driver [$block findITerm $name]
+    foreach candidate [list $escaped $name] {
+      if {$driver eq "NULL"} {
+        set driver [$block findITerm $candidate]
+      }
     }
     if {$driver eq "NULL"} {
       error "cannot find the unannotated driver $name"
