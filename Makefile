@@ -28,8 +28,17 @@ DESIGN_FILE := design_revc.json
 FUNC_SDC := constraints/$(TOP)_revb_func.sdc
 SHIFT_SDC := constraints/$(TOP)_revb_shift.sdc
 VARIANT_SOURCES := build/revc/src/applied
+else ifeq ($(VARIANT),m1)
+# Metal revision 1 of the grade: the patched copies of the grade's RTL,
+# testbench and model, with the grade's constraints, in its own build folder
+BUILD := build/m1
+CONFIG := signoff/$(TOP)_125_m1.toml
+DESIGN_FILE := design_125_m1.json
+FUNC_SDC := constraints/$(TOP)_125_func.sdc
+SHIFT_SDC := constraints/$(TOP)_125_shift.sdc
+VARIANT_SOURCES := build/m1/src/applied
 else ifneq ($(VARIANT),)
-$(error VARIANT=$(VARIANT) is not a variant of this design; use 125, revc or leave it empty)
+$(error VARIANT=$(VARIANT) is not a variant of this design; use 125, m1, revc or leave it empty)
 endif
 VARIANT_SOURCES ?=
 
@@ -69,6 +78,8 @@ include scripts/grade_bench.mk
 include scripts/power.mk
 include scripts/revision_bits.mk
 include scripts/spares.mk
+include eco/m1.mk
+include scripts/m1_bench.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage
 # that depends on it is redone after an edit and not after a touch or a checkout
