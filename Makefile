@@ -80,6 +80,8 @@ include scripts/revision_bits.mk
 include scripts/spares.mk
 include eco/m1.mk
 include scripts/m1_bench.mk
+include eco/m1_eco.mk
+include scripts/m1_checks.mk
 
 # Rewrite a stamp only when the content of its inputs changes, so that a stage
 # that depends on it is redone after an edit and not after a touch or a checkout
@@ -203,7 +205,7 @@ define own_checks_run
 	    $(MAKE) --no-print-directory $$check > $(CHECKS)/own/$$check.log 2>&1 || failed="$$failed $$check"; \
 	    grep -E "^(ok|FAIL|PASS|info metrics_|reset sim|metrics)" $(CHECKS)/own/$$check.log || tail -5 $(CHECKS)/own/$$check.log; \
 	done; \
-	OWN_CHECK_NAMES="$(OWN_CHECKS) $(REVB_OWN_CHECKS_ALL) $(GRADE_OWN_CHECKS) $(REVC_OWN_CHECKS_ALL)" tclsh scripts/pending_rows.tcl signoff/pending \
+	OWN_CHECK_NAMES="$(OWN_CHECKS) $(REVB_OWN_CHECKS_ALL) $(GRADE_OWN_CHECKS) $(REVC_OWN_CHECKS_ALL) $(M1_OWN_CHECKS)" tclsh scripts/pending_rows.tcl signoff/pending \
 	    $(foreach check,$(1),$(CHECKS)/own/$(check).log) \
 	    || failed="$$failed pending"; \
 	if [ -n "$$failed" ]; then echo "FAIL: own checks$$failed"; exit 1; fi

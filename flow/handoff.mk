@@ -1,7 +1,8 @@
 # Hand-off views
 
-.PHONY: handoff handoff-a handoff-b handoff-125 handoff-c handoff-views-a handoff-views-b handoff-views-125 handoff-views-c \
-        handoff-check-a handoff-check-b handoff-check-125 handoff-check-c handoff-inputs-125 handoff-inputs-c \
+.PHONY: handoff handoff-a handoff-b handoff-125 handoff-c handoff-m1 handoff-views-a handoff-views-b handoff-views-125 \
+        handoff-views-c handoff-views-m1 handoff-check-a handoff-check-b handoff-check-125 handoff-check-c handoff-check-m1 \
+        handoff-inputs-125 handoff-inputs-c handoff-inputs-m1 \
         test-handoff-check test-handoff-footprint
 
 HANDOFF_DIR := $(BUILD)/handoff
@@ -43,6 +44,13 @@ HANDOFF_LAYOUT_c = $(REVC_BUILD)
 HANDOFF_SDC_c_func = constraints/$(TOP)_revb_func.sdc
 HANDOFF_SDC_c_shift = constraints/$(TOP)_revb_shift.sdc
 HANDOFF_REPORT_c ?= $(REVC_BUILD)/signoff/report.json
+
+# Metal revision 1's folder, with the grade's constraints
+M1_BUILD := build/m1
+HANDOFF_LAYOUT_m1 = $(M1_BUILD)
+HANDOFF_SDC_m1_func = constraints/$(TOP)_125_func.sdc
+HANDOFF_SDC_m1_shift = constraints/$(TOP)_125_shift.sdc
+HANDOFF_REPORT_m1 ?= $(M1_BUILD)/signoff/report.json
 
 HANDOFF_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
@@ -183,6 +191,7 @@ $(eval $(call handoff_revision,a))
 $(eval $(call handoff_revision,b))
 $(eval $(call handoff_revision,125))
 $(eval $(call handoff_revision,c))
+$(eval $(call handoff_revision,m1))
 
 # The layout flow builds revision A's inputs
 $(HANDOFF_WORK)/revision_a/stamps/abstract.sha256: $(FINAL_DB)
@@ -224,7 +233,23 @@ $(HANDOFF_WORK)/revision_c/check/footprint.pass: $(HANDOFF_WORK)/revision_c/stam
 
 handoff-check-c: $(HANDOFF_WORK)/revision_c/check/footprint.pass
 
-handoff: handoff-a handoff-b handoff-125 handoff-c
+# Metal revision 1's layout comes from make m1, which this file does not run
+$(foreach stamp,abstract spef gds,$(HANDOFF_WORK)/revision_m1/stamps/$(stamp).sha256): | handoff-inputs-m1
+
+handoff-inputs-m1:
+	@for file in $(addprefix $(HANDOFF_LAYOUT_m1)/final.,odb def gds); do \
+	    test -s $$file || { echo "FAIL: $$file is missing, build metal revision 1 with make m1"; exit 1; }; done
+
+# Hold metal revision 1's abstract to revision A's outline and pins
+$(HANDOFF_WORK)/revision_m1/stamps/footprint.sha256: $(HANDOFF_DIR)/revision_m1/$(TOP).lef $(HANDOFF_FOOTPRINT) FORCE
+	$(call content_stamp,$(HANDOFF_DIR)/revision_m1/$(TOP).lef $(HANDOFF_FOOTPRINT) scripts/check_handoff.tcl)
+
+$(HANDOFF_WORK)/revision_m1/check/footprint.pass: $(HANDOFF_WORK)/revision_m1/stamps/footprint.sha256
+	$(call handoff_check,m1,footprint,CHECK_STEP=footprint HANDOFF_REFERENCE_LEF=$(HANDOFF_FOOTPRINT))
+
+handoff-check-m1: $(HANDOFF_WORK)/revision_m1/check/footprint.pass
+
+handoff: handoff-a handoff-b handoff-125 handoff-c handoff-m1
 
 # See the check fail on a model with one arc changed either way and on an SDC
 # with a shorter clock period

@@ -136,8 +136,9 @@ test-scan-shift: $(LAYOUT_DIR)/chains.v $(SCAN_CHAINS)
 # Rebuild both revisions and the speed grade and sign them off
 # Revision A is built to GDS, shifted and signed off, then revision B's ECO
 # runs on its routed database and is signed off with its own configuration,
-# then the grade is built and signed off with its own, and the hand-off views
-# of all three are written and read back. Every step runs, so that one
+# then the grade is built and signed off with its own, metal revision 1 is
+# made on the grade's routed database and signed off, and the hand-off views
+# of all five are written and read back. Every step runs, so that one
 # failure hides no other. SIGNOFF_FLAGS=--record renews runs/signoff.csv,
 # and --release applies the release bars to each.
 signoff: $(FINAL_GDS)
@@ -158,9 +159,10 @@ signoff: $(FINAL_GDS)
 	    $(MAKE) --no-print-directory test-revc-checks test-equiv-revc || failed="$$failed test-revc-checks"; \
 	else failed="$$failed revc"; fi; \
 	$(MAKE) --no-print-directory VARIANT=125 signoff-grade SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed grade_125"; \
+	$(MAKE) --no-print-directory signoff-m1 SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed m1"; \
 	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
 	if [ -n "$$failed" ]; then echo "FAIL:$$failed"; exit 1; fi
-	@echo "PASS: revisions A, B and C and the grade signed off, own checks and hand-off views pass"
+	@echo "PASS: revisions A, B and C, the grade and its metal revision 1 signed off, own checks and hand-off views pass"
 
 # Build a variant to GDS, shift its chains, sign it off and run its own checks
 signoff-grade: $(FINAL_GDS)

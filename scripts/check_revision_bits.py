@@ -396,7 +396,10 @@ def main():
     parser.add_argument("--low-name", default="u_access_port.gen_revision_bit[{bit}].u_bit.u_tie_low")
     parser.add_argument("--register", default="u_access_port.held_rdata[{bit}]")
     parser.add_argument("--depth", type=int, default=12)
+    parser.add_argument("--key", default="check_revision_bits")
     args = parser.parse_args()
+    global KEY
+    KEY = args.key
 
     print(f"revision bits: reading {args.netlist}")
     try:

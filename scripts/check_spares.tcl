@@ -261,6 +261,28 @@ proc driver_of {net} {
   return [expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}]
 }
 
+# Read the spares that a metal change has taken into use
+# Their pins are on functional nets, so only their presence and place count.
+set used [dict create]
+if {[info exists env(CHECK_USED)] && $env(CHECK_USED) ne ""} {
+  if {![file readable $env(CHECK_USED)]} {
+    puts "FAIL check_spares could not run: cannot read $env(CHECK_USED)"
+    exit 1
+  }
+  set handle [open $env(CHECK_USED)]
+  foreach line [split [read $handle] \n] {
+    set name [lindex [split $line \t] 0]
+    if {[string match spare_* $name]} {
+      if {[$block findInst $name] eq "NULL"} {
+        fail ${prefix}_used "$name is named as used and is not in the design"
+      }
+      dict set used $name 1
+    }
+  }
+  close $handle
+  puts "info ${prefix}_used [dict size $used] spares in use by a metal change, read from $env(CHECK_USED)"
+}
+
 # Check the ties, inputs and outputs of each cluster
 set tie_faults {}
 set input_faults {}
@@ -271,6 +293,9 @@ dict for {cluster members} $clusters {
   foreach inst $members {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
+    if {[dict exists $used $name]} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
       if {[$mterm getSigType] ni {SIGNAL CLOCK}} {

@@ -55,7 +55,7 @@ if {$mode eq "power"} {
     if {[get_property $instance is_hierarchical]} continue
     foreach pin [get_pins -quiet -of_objects $instance] {
       set net [get_nets -quiet -of_objects $pin]
-      if {$net eq ""} continue
+      if {$net eq "" || $net eq "NULL"} continue
       if {[get_property $pin direction] in {power ground}} continue
       incr pins
       if {$kind eq "net"} {

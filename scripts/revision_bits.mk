@@ -64,6 +64,6 @@ test-revision-bits: $(SYNTH_NETLIST)
 	@echo "PASS: the revision bit check rejects a missing tie cell and a folded bit"
 
 else
-check-revision-bits check-revision-bits-synth check-revision-bits-final test-revision-bits:
+check-revision-bits-synth check-revision-bits-final:
 	@echo "FAIL: $@ runs on the 125 MHz grade, so call it with VARIANT=125"; exit 1
 endif

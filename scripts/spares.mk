@@ -53,7 +53,4 @@ test-spares: $(FINAL_DEF)
 	    echo "FAIL: the spare check failed on more than the removed spare"; exit 1; fi
 	@echo "PASS: the spare check rejects a design with a spare removed"
 
-else
-check-spares test-spares:
-	@echo "FAIL: $@ runs on the 125 MHz grade, so call it with VARIANT=125"; exit 1
 endif
