@@ -283,7 +283,11 @@ test-metrics: $(FINAL_DB)
 # failure does not hide the others, and the run fails at the end.
 CI_STEPS := bench mutants prove-survivors test-prove-survivors coverage synth place check-placed equiv early check-floorplan check-floorplan-bad test-checks
 ifeq ($(VARIANT),125)
-CI_STEPS := bench mutants coverage synth place check-placed equiv early test-tree-stop-125 test-bench-queue-125 test-survivor-4-125
+CI_STEPS := bench mutants coverage synth place check-placed equiv early test-tree-stop-125 test-bench-queue-125 test-survivor-4-125 \
+    test-revision-bits test-spares test-masks-m1 prove-survivors-125 test-prove-survivors-125
+endif
+ifeq ($(VARIANT),m1)
+CI_STEPS := bench mutants prove-survivors-m1 test-prove-survivors-m1 synth equiv-synth test-m1-bench-base
 endif
 ifeq ($(VARIANT),revc)
 CI_STEPS := bench mutants prove-survivors-revc test-prove-survivors-revc coverage synth equiv-synth
@@ -301,19 +305,22 @@ ci-steps:
 	if [ -n "$$failed" ]; then echo "FAIL: ci steps$$failed"; exit 1; fi
 	@echo "PASS: ci steps of $(CONFIG)"
 
-# Run revision A's steps, the grade's and revision C's side by side, once
-# revision A's floorplan, which the grade's reads, is built
+# Run revision A's steps, the grade's, revision C's and metal revision 1's
+# side by side, once revision A's floorplan, which the grade's reads, is built
 ci:
 	@mkdir -p $(CI_LOGS)
 	@$(MAKE) --no-print-directory floorplan
 	@$(MAKE) --no-print-directory ci-steps > $(CI_LOGS)/revision_a.log 2>&1 & revision_a=$$!; \
 	$(MAKE) --no-print-directory VARIANT=125 ci-steps > $(CI_LOGS)/grade_125.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory VARIANT=revc ci-steps > $(CI_LOGS)/revision_c.log 2>&1 & revision_c=$$!; \
+	$(MAKE) --no-print-directory VARIANT=m1 ci-steps > $(CI_LOGS)/metal_revision_1.log 2>&1 & metal_revision_1=$$!; \
 	failed=""; \
 	wait $$revision_a || failed="$$failed revision_a"; \
 	wait $$grade || failed="$$failed grade_125"; \
 	wait $$revision_c || failed="$$failed revision_c"; \
-	for log in $(CI_LOGS)/revision_a.log $(CI_LOGS)/grade_125.log $(CI_LOGS)/revision_c.log; do echo "ci: $$log"; cat $$log; done; \
+	wait $$metal_revision_1 || failed="$$failed metal_revision_1"; \
+	for log in $(CI_LOGS)/revision_a.log $(CI_LOGS)/grade_125.log $(CI_LOGS)/revision_c.log $(CI_LOGS)/metal_revision_1.log; do \
+	    echo "ci: $$log"; cat $$log; done; \
 	if [ -n "$$failed" ]; then echo "FAIL: ci of$$failed"; exit 1; fi
 	@echo "PASS: ci"
 

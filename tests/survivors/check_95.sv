@@ -70,7 +70,7 @@ module survivor_check_95 (
 
   // Run the mutant's corrector unit beside the engine's own
   // The unit loads state_read into its pipeline in every cycle, so its words
-  // are compared where they leave it. Its three products follow the engine's
+  // are compared where they leave it. Its products follow the engine's
   // unit wherever both take the same operands (share_products.py).
   fofb_corrector_unit #(
     .LANES (8)
@@ -152,6 +152,59 @@ module survivor_check_95 (
       assert (u_mutant_unit.state_2 == u_corrector_unit.state_2);
       assert (u_mutant_unit.previous_2 == u_corrector_unit.previous_2);
     end
+`ifdef FOFB_GRADE_125
+    // Follow the grade's split products and the registered write word
+    if (u_corrector_unit.stage[6]) begin
+      assert (u_mutant_unit.filter_low_2b == u_corrector_unit.filter_low_2b);
+      assert (u_mutant_unit.filter_high_2b == u_corrector_unit.filter_high_2b);
+      assert (u_mutant_unit.clamp_2b == u_corrector_unit.clamp_2b);
+      assert (u_mutant_unit.limit_2b == u_corrector_unit.limit_2b);
+      assert (u_mutant_unit.pole_2b == u_corrector_unit.pole_2b);
+      assert (u_mutant_unit.state_2b == u_corrector_unit.state_2b);
+      assert (u_mutant_unit.previous_2b == u_corrector_unit.previous_2b);
+    end
+    if (u_corrector_unit.stage[7]) begin
+      assert (u_mutant_unit.filter_product_3 == u_corrector_unit.filter_product_3);
+      assert (u_mutant_unit.clamp_3 == u_corrector_unit.clamp_3);
+      assert (u_mutant_unit.limit_3 == u_corrector_unit.limit_3);
+      assert (u_mutant_unit.pole_3 == u_corrector_unit.pole_3);
+      assert (u_mutant_unit.state_3 == u_corrector_unit.state_3);
+      assert (u_mutant_unit.previous_3 == u_corrector_unit.previous_3);
+    end
+    if (u_corrector_unit.stage[8]) begin
+      assert (u_mutant_unit.clamped_4 == u_corrector_unit.clamped_4);
+      assert (u_mutant_unit.low_4 == u_corrector_unit.low_4);
+      assert (u_mutant_unit.high_4 == u_corrector_unit.high_4);
+      assert (u_mutant_unit.pole_4 == u_corrector_unit.pole_4);
+      assert (u_mutant_unit.state_4 == u_corrector_unit.state_4);
+    end
+    if (u_corrector_unit.stage[9]) begin
+      assert (u_mutant_unit.setpoint_5 == u_corrector_unit.setpoint_5);
+      assert (u_mutant_unit.pole_5 == u_corrector_unit.pole_5);
+      assert (u_mutant_unit.state_5 == u_corrector_unit.state_5);
+    end
+    if (u_corrector_unit.stage[10]) begin
+      assert (u_mutant_unit.error_6 == u_corrector_unit.error_6);
+      assert (u_mutant_unit.weight_6 == u_corrector_unit.weight_6);
+      assert (u_mutant_unit.setpoint_6 == u_corrector_unit.setpoint_6);
+      assert (u_mutant_unit.state_6 == u_corrector_unit.state_6);
+    end
+    if (u_corrector_unit.stage[11]) begin
+      assert (u_mutant_unit.update_low_6b == u_corrector_unit.update_low_6b);
+      assert (u_mutant_unit.update_high_6b == u_corrector_unit.update_high_6b);
+      assert (u_mutant_unit.setpoint_6b == u_corrector_unit.setpoint_6b);
+      assert (u_mutant_unit.state_6b == u_corrector_unit.state_6b);
+    end
+    if (u_corrector_unit.stage[12]) begin
+      assert (u_mutant_unit.update_product_7 == u_corrector_unit.update_product_7);
+      assert (u_mutant_unit.setpoint_7 == u_corrector_unit.setpoint_7);
+      assert (u_mutant_unit.state_7 == u_corrector_unit.state_7);
+    end
+    if (u_corrector_unit.stage[13]) begin
+      assert (u_mutant_unit.next_state_8 == u_corrector_unit.next_state_8);
+      assert (u_mutant_unit.setpoint_8 == u_corrector_unit.setpoint_8);
+    end
+`else
     if (u_corrector_unit.stage[6]) begin
       assert (u_mutant_unit.filter_product_3 == u_corrector_unit.filter_product_3);
       assert (u_mutant_unit.clamp_3 == u_corrector_unit.clamp_3);
@@ -183,6 +236,7 @@ module survivor_check_95 (
       assert (u_mutant_unit.setpoint_7 == u_corrector_unit.setpoint_7);
       assert (u_mutant_unit.state_7 == u_corrector_unit.state_7);
     end
+`endif
 
     // Capture the mutant's data whenever the engine's is captured
     assert (!u_state_arbiter.read_done || mutant_done);

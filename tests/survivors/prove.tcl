@@ -1,7 +1,8 @@
 # Proofs of the three surviving mutants
 
 # The design file, revision A's by default, lists the RTL files from the
-# project's root, so that revision C's patched copies serve as well.
+# project's root and any defines, so that the grade's RTL and the patched
+# copies of revision C and metal revision 1 serve as well.
 if {[llength $argv] ni {2 3} || [lindex $argv 0] ni {good bad}} {
   puts "FAIL survivors usage: tclsh prove.tcl good|bad WORK_DIR \[DESIGN_FILE\]"
   exit 1
@@ -68,17 +69,50 @@ if {![file readable $design_file]} {
   fail "cannot read the design file $design_file"
 }
 set handle [open $design_file]
-set design_files [dict get [json::json2dict [read $handle]] files]
+set design [json::json2dict [read $handle]]
 close $handle
+set design_files [dict get $design files]
 
-# Copy the RTL and change one line
-proc mutate {target file line old new} {
+# Take the design's defines, which the grade's RTL needs
+set define_options {}
+if {[dict exists $design defines]} {
+  foreach define [dict get $design defines] {
+    lappend define_options -D $define
+  }
+  puts "survivors: defines [dict get $design defines]"
+}
+
+# Copy the RTL without its concurrent assertions
+# Yosys's SystemVerilog reader stops at an implication in a property, as in
+# the grade's orbit arbiter. The proofs judge outputs, which these assertions
+# do not drive, so the copies leave them out.
+proc copy_rtl {target} {
   global root design_files
   file delete -force $target
   file mkdir $target/rtl
+  set removed 0
   foreach path $design_files {
-    file copy $root/$path $target/rtl/
+    set handle [open $root/$path]
+    set text [read $handle]
+    close $handle
+    # Keep the line breaks, so that every line keeps its number
+    set pattern {(^|\n)[ \t]*(\w+[ \t]*:[ \t]*)?(assert|assume|cover)[ \t]+property\s*\([^;]*;}
+    while {[regexp -indices $pattern $text place]} {
+      lassign $place first last
+      set breaks [regsub -all {[^\n]} [string range $text $first $last] {}]
+      set text [string replace $text $first $last $breaks]
+      incr removed
+    }
+    set handle [open $target/rtl/[file tail $path] w]
+    puts -nonewline $handle $text
+    close $handle
   }
+  return $removed
+}
+
+# Copy the RTL and change one line
+proc mutate {target file line old new} {
+  copy_rtl $target
   set path $target/rtl/[file tail $file]
   set handle [open $path]
   set lines [split [read -nonewline $handle] "\n"]
@@ -108,7 +142,7 @@ proc mutate {target file line old new} {
 
 # Prove one set of checks on one copy of the RTL, and return the status
 proc prove {name rtl_dir settings start proof_dir} {
-  global root here step_limit proof_limit design_files
+  global root here step_limit proof_limit design_files define_options
   file delete -force $proof_dir
   file mkdir $proof_dir
 
@@ -128,7 +162,8 @@ proc prove {name rtl_dir settings start proof_dir} {
   }
   set script [join [list \
     "read_verilog -lib $here/clock_gate_cell.v" \
-    "read_slang --top fofb_engine -j 1 [join $sources]" \
+    "read_verilog $here/tie_cells.v" \
+    "read_slang --top fofb_engine -j 1 [join $define_options] [join $sources]" \
     "hierarchy -top fofb_engine" \
     "proc" \
     "flatten" \
@@ -219,11 +254,15 @@ if {$mode eq "good"} {
 } else {
   set starts {zero}
 }
+if {$mode eq "good"} {
+  set removed [copy_rtl $work_dir/source]
+  puts "survivors: RTL copied to $work_dir/source, $removed concurrent assertions removed from the copies"
+}
 set failed {}
 set count 0
 foreach {name settings} $proofs {
   if {$mode eq "good"} {
-    set rtl_dir [file dirname $root/[lindex $design_files 0]]
+    set rtl_dir $work_dir/source/rtl
     set base $work_dir/proof_$name
   } else {
     set rtl_dir [mutate $work_dir/bad_$name {*}[dict get $settings bad]]

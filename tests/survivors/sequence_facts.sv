@@ -2,6 +2,12 @@
 
 module survivor_sequence_facts;
 
+`ifdef FOFB_GRADE_125
+  localparam int STAGES = 14;
+`else
+  localparam int STAGES = 11;
+`endif
+
   logic [3:0] control_pass;
   logic       y_complete;
   logic       taking_input;
@@ -28,7 +34,7 @@ module survivor_sequence_facts;
   // Count the correctors between start and write-back
   always_comb begin
     stages_in_flight = '0;
-    for (int stage = 0; stage < 11; stage++) begin
+    for (int stage = 0; stage < STAGES; stage++) begin
       stages_in_flight += 4'(u_corrector_unit.stage[stage]);
     end
   end
@@ -41,6 +47,12 @@ module survivor_sequence_facts;
     assert ((u_sequencer.model_pass == '0) || ((control_pass == 4'd10) && updates_done));
     assert (!(final_word != '0) || !taking_input);
     assert (!(u_orbit_input.residual_valid && u_orbit_input.residual_final) || !taking_input);
+`ifdef FOFB_GRADE_125
+
+    // Queue the last y word's read only after input closes
+    assert (!((u_orbit_input.waiting_count != 2'd0) && u_orbit_input.waiting[0].last) || !taking_input);
+    assert (!((u_orbit_input.waiting_count >= 2'd2) && u_orbit_input.waiting[1].last) || !taking_input);
+`endif
 
     // Initialization and samples take turns
     assert (!(u_sequencer.init_busy && sample_busy));

@@ -48,13 +48,28 @@ def add_cell(kind, parameters, directions, connections):
     }
 
 
-def owner(cell):
-    path = names.get(cell["connections"]["Y"][0], [])
+# Name a product that loads a register at once by the register's output
+loads = {}
+for cell in cells.values():
+    if cell["type"] in ("$dff", "$dffe", "$sdff", "$sdffe"):
+        for bit in bits_of(cell["connections"]["D"]):
+            loads.setdefault(bit, []).extend(bits_of(cell["connections"]["Q"]))
+
+
+def owner_of(path):
     if any(name.startswith(copy_prefix) for name in path):
         return "copy"
     if any(name.startswith(own_prefix) for name in path):
         return "own"
     return None
+
+
+def owner(cell):
+    first = cell["connections"]["Y"][0]
+    found = owner_of(names.get(first, []))
+    if found is None:
+        found = owner_of([name for bit in loads.get(first, []) for name in names.get(bit, [])])
+    return found
 
 
 # Pair each product of the copy with the unit's own by source line
