@@ -42,7 +42,7 @@ test-spares-m1: $(M1_DEF) $(M1_SPARES_USED)
 	@echo "PASS: the spare check rejects a spare in use that the table leaves out"
 
 # Revision bits of metal revision 1, bit 1 now on its tie-high cell
-check-revision-bits-m1: $(M1_NETLIST)
+check-revision-bits-m1: $(SYNTH_NETLIST) $(M1_NETLIST)
 	@mkdir -p $(M1_CHECKS)/revision_bits
 	@failed=""; \
 	for netlist in $(SYNTH_NETLIST) $(M1_NETLIST); do \
@@ -75,7 +75,7 @@ test-m1-checks: $(M1_TESTS)
 	@echo "PASS: metal revision 1's checks reject every bad input"
 
 # Build metal revision 1, shift its chains, sign it off and run its own checks
-signoff-m1: $(M1_GDS)
+signoff-m1: $(M1_GDS) m1-synth
 	@failed=""; \
 	signoff run -j 4 $(M1_CONFIG) --out $(M1_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || failed="$$failed signoff-m1"; \
 	$(MAKE) --no-print-directory VARIANT=m1 own-checks-m1 || failed="$$failed own-checks-m1"; \
