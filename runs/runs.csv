@@ -46,3 +46,7 @@ release_1_3_attempt,b457960,sign-off,0.391,0.000,0.032,0,0,724325,38570,"make si
 grade_unloaded_drivers,5740a21,final,0.309,0.000,0.029,0,0,724318,38568,"grade from global routing on build/grade_125 after the stage removes buffers and inverters without a load: rebuffer5680 and rebuffer6453 removed, revision A none (final DEF stays f3a47268...); flow's figures; metrics-125 passes, skew 0.211 ns; handoff-125 reads back"
 signoff_125_record2,5740a21,sign-off,0.375,0.000,0.032,0,0,724318,38568,"grade with --record on build/grade_125: SIGNOFF PASS (30 passed), 29.64 mW, mutants 29 of 30 and 19 of 20, coverage 99.10% / 99.50%; every own check and test-grade-checks pass; rows committed as 8de64fc"
 release_1_3,8de64fc,sign-off,0.375,0.000,0.032,0,0,724318,38568,"make signoff --release from a clean checkout, 8,507 s: revision A PASS (30), B FAIL on frozen alone, C PASS (31), grade PASS (31, record 18 of 18); A/B/C layouts byte-identical to release 1.2, grade DEF 05ce0239... as recorded; every grade own check passes; every part's hand-off views read back. Figures are the grade's"
+grade_spares,eb63edf,final,0.391,0.000,0.053,0,0,737358,39709,"grade with revision bits and 57 spare clusters (1,311 cells, 2.05% of cell area), two delay stages into the builder's tree, route repair rounds reaching 30 um; flow's figures at the ECO stage; check-spares, check-revision-bits, metrics-125 (skew 0.235 ns), tree-second-placement-125 pass"
+signoff_125_record3,eb63edf,sign-off,0.391,0.000,0.056,0,0,737673,39709,"grade with spares, --record on build/grade_125, 2,241 s: SIGNOFF PASS (30 passed), 30.04 mW, transition 0.891 ns, IR 0.161% / 0.191%; own checks pass but power-trace-125, which failed on the spares' unconnected pins (STA-2204) and passed after cc57ab2 (80.82 / 99.97 mW at 80 kHz)"
+m1_eco,9408f49,final,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 on the grade's routed database: 40 spares used, 103 nets rerouted, 0 cells added, removed, moved or resized; round 1 left 10 pins over 0.9 ns, round 2 buffered two nets with spare xor2 cells (0.875 ns); Metal1 to Metal5 and Via1 to Via4 change, front-end layers and TopMetal1 equal; figures from sign-off's views and extraction"
+signoff_m1_record,c055e2f,sign-off,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 with --record on build/m1, 2,396 s: SIGNOFF PASS (30 passed, frozen 6 of 6 with base_layers and clock_tree), 30.05 mW, mutants 29 of 30 and 19 of 20; every own check and test-m1-checks pass"

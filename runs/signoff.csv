@@ -16,20 +16,36 @@ fofb_engine,timed_endpoints,26539
 fofb_engine,wire_length_um,2.46116e+06
 fofb_engine_125,bench_latency_cycles,623
 fofb_engine_125,bench_sample_cycles,1527
-fofb_engine_125,cell_area_um2,724318
+fofb_engine_125,cell_area_um2,737673
 fofb_engine_125,core_area_um2,2.99196e+06
 fofb_engine_125,die_area_um2,3.02154e+06
 fofb_engine_125,excepted_endpoints,340
 fofb_engine_125,exceptions,18
-fofb_engine_125,hold_slack_ns,0.031861
+fofb_engine_125,hold_slack_ns,0.055842
 fofb_engine_125,max_delays_ns,8
 fofb_engine_125,period_ns,8
-fofb_engine_125,power_mw,29.6365
+fofb_engine_125,power_mw,30.042
 fofb_engine_125,sample_time_ns,12216
-fofb_engine_125,setup_slack_ns,0.374516
-fofb_engine_125,synth_cells,30885
-fofb_engine_125,timed_endpoints,28617
-fofb_engine_125,wire_length_um,2.41008e+06
+fofb_engine_125,setup_slack_ns,0.391188
+fofb_engine_125,synth_cells,30792
+fofb_engine_125,timed_endpoints,28731
+fofb_engine_125,wire_length_um,2.42453e+06
+fofb_engine_125_m1,bench_latency_cycles,623
+fofb_engine_125_m1,bench_sample_cycles,1527
+fofb_engine_125_m1,cell_area_um2,737673
+fofb_engine_125_m1,core_area_um2,2.99196e+06
+fofb_engine_125_m1,die_area_um2,3.02154e+06
+fofb_engine_125_m1,excepted_endpoints,340
+fofb_engine_125_m1,exceptions,18
+fofb_engine_125_m1,hold_slack_ns,0.055813
+fofb_engine_125_m1,max_delays_ns,8
+fofb_engine_125_m1,period_ns,8
+fofb_engine_125_m1,power_mw,30.046
+fofb_engine_125_m1,sample_time_ns,12216
+fofb_engine_125_m1,setup_slack_ns,0.391189
+fofb_engine_125_m1,synth_cells,30860
+fofb_engine_125_m1,timed_endpoints,28731
+fofb_engine_125_m1,wire_length_um,2.44103e+06
 fofb_engine_revb,bench_latency_cycles,621
 fofb_engine_revb,bench_sample_cycles,1523
 fofb_engine_revb,cell_area_um2,678401
