@@ -12,7 +12,9 @@ to R14 come from a review of the change from 12 to 8 lanes in the plan, and
 findings L1 to L7 from a review of the specification as changed for 8 lanes,
 made by reading it against the requirements before the RTL was changed.
 Findings R15 to R19 come from a review of the plan for the 125 MHz speed
-grade, made before the grade's RTL was written.
+grade, made before the grade's RTL was written. Findings R30 to R32 come from a
+review of the plan for the grade's spare cells, revision bits and metal
+revision 1, made before the spare stage was written.
 
 Every bench run named here passes on the current RTL. A covering run that
 has not yet been made is marked open.
@@ -430,3 +432,48 @@ has not yet been made is marked open.
        gets its figure at a named corner, the fast corner for supply and IR
        sizing.
      - the power trace table, macro by macro, with the corner of each figure
+   * - R30
+     - The global routing stage removes every buffer and inverter that
+       drives nothing, and a fixed placement status does not stop it. Each
+       cluster's two ``inv_2`` and its ``buf_4`` have open outputs, so about
+       180 spares would be lost on every build, and metal revision 1 would
+       find no inverter for the clear and no buffer for its 32 new loads.
+     - high
+     - Every removal of unloaded cells leaves the ``spare_*`` instances
+       alone, and a check on the final DEF counts each cluster's spares by
+       type against the stated mix.
+     - own check ``check-spares`` on the grade's spare-stage and final DEFs
+       and on metal revision 1's DEF; ``test-spares``, which removes one
+       spare from the final DEF and sees the check fail
+   * - R31
+     - Spare scan flops kept off the chains make the scan shift
+       simulation's count of scan flops in the netlist differ from the
+       chains' count, so the grade's and metal revision 1's scan shift
+       checks fail. The chains stage also stitches every scan flop that it
+       finds after placement, which would undo tied scan inputs, and the
+       requirements ask for full scan.
+     - medium
+     - The spares are placed after the first global placement and before
+       the chains stage, and each spare flop is stitched into its nearest
+       ``clk`` chain like every other scan flop, with only D tied low.
+     - scan shift simulation through every chain of the grade and of metal
+       revision 1, with the chain lengths in the record "Spare cells of the
+       125 MHz grade"
+   * - R32
+     - The first plan's 55 clusters at 150 um pitch do not agree. The free
+       standard-cell area of about 1.78 mm2 holds about 79 grid points at
+       150 um (about 2.7% of the cell area), while 55 clusters give about
+       180 um of pitch and 127 um of reach. The spares are about half a point
+       of utilization, not one, and the floorplan check never sees them. The
+       bus polling of ``STATUS`` must also step the tick by one ``clk`` cycle
+       over at least one poll period, since a read's decode falls in only two
+       of every five ``clk`` cycles.
+     - low
+     - About 60 clusters at about 170 um pitch, about 2% of the cell area,
+       with a reach of about 120 um. The floorplan check's utilization is
+       taken before the spares enter, and the routed figure includes them.
+       The patched testbench steps the tick as stated.
+     - the spare check's count, area share and largest distance from a core
+       cell to a cluster on the grade's final DEF; the patched testbench's
+       ``metal_revision`` run, which ``test-m1-bench-base`` sees fail on the
+       grade's base RTL

@@ -988,6 +988,68 @@ Revisions A, B and C are unchanged, and their views equal release 1.2's.
 Release 1.1's grade is rebuilt from its release commit, ``8c5db53``, with
 ``make VARIANT=125 signoff-grade`` in a checkout of that commit.
 
+
+Changes to the grade in release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 replaces the grade's netlist, layout and hand-off views of
+release 1.3 under the same name and footprint, as release 1.3 replaced
+release 1.1's. The outline, pins, pin order, SRAM places and orientations and
+supply straps are unchanged. What changed:
+
+- The base layers hold 57 clusters of spare cells (1,311 cells, 2.05% of the
+  cell area), so that a later change of function needs only new metal and
+  via masks. Each spare input is tied, each output is open, and the 57 spare
+  flip-flops are clocked by ``clk`` and stitched into the ``clk`` chains,
+  which now hold 957 or 958 flip-flops each.
+- ``ID`` bits 3:0 come from tie cells that a metal change can swap. The grade
+  still reads 0x46424531.
+- The ``clk`` tree is rebuilt with two delay stages into the builder's tree,
+  so the insertion delay is later, and every port budget follows it.
+- The netlist, GDS, SPEF, abstract and timing models are therefore new. Take
+  every view of the grade from release 1.4, and do not mix them with release
+  1.3's.
+
+Release 1.3's grade is rebuilt from its release commit, ``8de64fc``, with
+``make VARIANT=125 signoff-grade`` in a checkout of that commit.
+
+Metal revision 1 of the grade
+-----------------------------
+
+``fofb_engine_125_m1`` is the grade with three register changes made in the
+metal and via layers alone: ``STATUS.INIT_BUSY`` also reads 1 while an
+initialization pass is pending, ``CONTROL.CLEAR`` also clears
+``SAMPLE_CYCLES``, and ``ID`` reads 0x46424533. The interface description
+gives the register behaviour. Everything the chip sees is the grade's: the
+footprint, the supply straps, the clock tree, the constraints
+(``constraints/fofb_engine_125_func.sdc`` and ``fofb_engine_125_shift.sdc``)
+and the port budgets. Take its views from ``build/handoff/revision_m1``
+(``make handoff-m1``). They have the files and names of the grade's table
+above.
+
+A metal revision is made from the grade's base masks. The masks that change
+are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Metal revision 1
+   * - Metal1, Metal2, Metal3, Metal4, Metal5
+     - new masks
+   * - Via1, Via2, Via3, Via4
+     - new masks
+   * - TopVia1, TopMetal1, TopVia2, TopMetal2
+     - the grade's
+   * - every front-end layer (Activ, GatPoly, Cont, nSD, pSD, NWell and the
+       rest)
+     - the grade's
+
+The list comes from the own check ``check-masks-m1``, which compares the GDS
+with the grade's layer by layer (run record "Metal revision 1 ECO"). The
+Metal5 supply straps are unchanged. Metal5 and Via4 change only where the
+rerouted nets had signal wires.
+
 Revision C
 ----------
 

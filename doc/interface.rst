@@ -435,6 +435,10 @@ the parts apart. The 125 MHz grade does not have the mask.
      - 0x46424531
      - read zero, writes ignored
      - reads zero, writes ignored
+   * - 125 MHz grade, metal revision 1
+     - 0x46424533
+     - read zero, writes ignored
+     - reads zero, writes ignored
 
 .. list-table::
    :header-rows: 1
@@ -496,3 +500,38 @@ misnumbered word leaves the sample incomplete, as in revision A.
    * - word of a disabled BPM with an unexpected plane or index
      - consumed, counted in ``BAD_WORDS`` and dropped as in revision A; the
        sample stays incomplete
+
+Metal revision 1 of the 125 MHz grade
+-------------------------------------
+
+Metal revision 1 (``fofb_engine_125_m1``) is the 125 MHz grade with three
+register changes, made in the metal and via layers alone. Its ports, pins,
+address map, coefficient layout, setpoints and cycle counts are the grade's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - 125 MHz grade
+     - Metal revision 1
+   * - ``ID`` (0x00)
+     - 0x46424531
+     - 0x46424533
+   * - ``STATUS.INIT_BUSY`` (0x0C, bit 0)
+     - 1 while the initialization pass runs
+     - 1 while the pass runs and while ``CONTROL.INIT`` is pending
+   * - ``SAMPLE_CYCLES`` (0x24)
+     - kept through ``CONTROL.CLEAR``
+     - cleared to 0 by ``CONTROL.CLEAR``, as the four event counters are
+
+With metal revision 1, ``STATUS`` never reads 0x0 between a write of
+``CONTROL.INIT`` and the end of the pass that it requests. In the grade, a
+pass requested during a sample starts in the second cycle after the sample's
+end, and ``STATUS`` reads 0x0 in the cycle between. Software that polls
+``STATUS`` for idle after writing ``INIT`` must therefore also read
+``CONTROL.INIT`` on the grade, and need not on metal revision 1.
+
+A clear takes priority over the end of a sample. A clear that takes effect in
+the cycle in which a sample ends leaves ``SAMPLE_CYCLES`` at 0, and the next
+sample to end writes its own count. A nonzero ``SAMPLE_CYCLES`` read after a
+clear therefore tells that a sample has ended since.

@@ -1134,6 +1134,14 @@ The grade's flow differs from revision A's in these points:
 - The static IR drop is checked by sign-off on the routed grade. The early
   sign-off run judges only constraints and taps, so it gives no drop before
   routing.
+- Spare cells are placed after placement and before the scan chains, as
+  described below, and the global routing stage leaves them alone.
+- Two ``sg13g2_buf_16`` delay stages lead from the tree's root buffer into
+  the builder's tree. With one, the netlist with the revision bits placed the
+  builder's registers about 0.05 ns earlier than release 1.3 did, and
+  coefficient SRAM 0, 2.2 mm from the port with its leg down to one stage,
+  came to 0.67 ns of advance, inside its window but not the routed margin
+  of 0.09 ns that the tree stage keeps.
 
 The static IR drop was 0.157% in revision A and grows about in proportion to
 the current, so the grid is reused. The grade's power is taken from
@@ -1151,6 +1159,131 @@ the layout that the build's whole sign-off run checked, with that run's
 parasitics at the slow and fast corners and the grade's functional
 constraints. The cell figures come from the platform's standard-cell Liberty
 and LEF, and the power figures of revision A from that sign-off run.
+
+Revision bits
+~~~~~~~~~~~~~
+
+Bits 3:0 of the grade's ``ID`` come from four instances of the wrapper
+``fofb_revision_bit``, in the design's convention for kit cells. Each holds
+an ``sg13g2_tiehi`` and an ``sg13g2_tielo`` cell, and the bit's net is joined
+to the one that gives the bit's value. The other cell's output stays open, so
+that a metal change can move the net to it. The instances are
+``u_access_port.gen_revision_bit[N].u_bit.u_tie_high`` and ``u_tie_low``, and
+the wrapper exists only under ``FOFB_GRADE_125``.
+
+Synthesis keeps both cells by their keep attributes, and the register read
+selection takes each bit's net as an input of a logic cell, not as a folded
+constant. Repair merges tie cells whose loads a nearby tie cell could serve,
+so the placement stage marks the eight cells untouchable, puts each open
+cell beside its driving cell and fixes both once they are legal. The own
+check ``check-revision-bits`` holds this on the synthesized and final
+netlists. For each bit it finds both cells, the driving cell and its net, the
+net's loads and the path to ``held_rdata[N]``, and it expects bit 1 on its
+tie-low cell.
+
+Spare cells
+~~~~~~~~~~~
+
+The grade's base layers hold spare cells, so that a later change of function
+can be made in the metal and via layers alone. The ``spares`` stage runs
+after placement and before the scan chains. It lays a grid at 170 um pitch
+over the core and keeps each point that lies outside the macros, their halos,
+the keep-out and the register strips' regions (``capture_0`` and
+``capture_1``), where the clone gates and the early branch need room. Of the
+12 x 8 points, 57 are kept. Each cluster is placed at the free legal sites
+nearest its point, fixed there, and named ``spare_<column>_<row>_<type><n>``
+by its grid position.
+
+The mix follows the shares of cell types in the grade's netlist, with the
+functions that a change most often needs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Share of release 1.3's 30,885 cells
+     - Spares in each cluster
+   * - flip-flops
+     - 21.8%
+     - 1 ``sdfrbp_1``
+   * - ``a22oi``
+     - 11.6%
+     - 1
+   * - ``nand2``
+     - 11.2%
+     - 2
+   * - inverters
+     - 10.3%
+     - 2 ``inv_2``
+   * - ``o21ai``
+     - 10.1%
+     - 1
+   * - ``nor2``
+     - 9.9%
+     - 2
+   * - ``xor2`` and ``xnor2``
+     - 7.6%
+     - 1 ``xor2``
+   * - ``a21oi``
+     - 5.4%
+     - 1
+   * - buffers
+     - 3.0%
+     - 1 ``buf_4``
+   * - ``and2``
+     - 1.4%
+     - 2
+   * - ``or2``
+     - 1.3%
+     - 1
+   * - ``mux2``
+     - 3 cells
+     - 1
+   * - antenna diode
+     - none
+     - 1 ``antennanp``
+   * - tie cells
+     - 
+     - 5 ``tielo``, 1 ``tiehi``
+
+A cluster holds 23 cells and 264.9 um2, and the 57 clusters hold 1,311 cells
+and 15,099 um2, 2.05% of the routed cell area. The ``and2``, ``or2`` and
+``mux2`` cells are rare in the netlist but are kept, because an AND at a
+register's D pin and an OR at the read selection are the likeliest changes.
+
+Every spare input is tied through a tie cell of its own cluster, tie-low for
+data and select inputs and tie-high for the flip-flop's ``RESET_B``, with at
+most eight inputs on a tie cell, the kit's fanout limit. The 33 tie-low
+inputs of a cluster take five ``tielo`` cells. Outputs and the diode's pin
+stay open. The spare flip-flop's ``CLK`` is on ``clk``, so the tree builder
+balances it like any register and sign-off's ``constrained`` check finds no
+register without a clock. Its D is tied low, its ``SCE`` is on ``scan_en``,
+and the chains stage stitches it into its nearest ``clk`` chain. The seven
+``clk`` chains hold 957 or 958 flip-flops (948 to 951 in release 1.3), and
+the block stays full scan. The stage marks every spare but the flip-flops
+untouchable, and the global routing stage's removal of unloaded buffers and
+inverters skips ``spare_*``, so that every build keeps them.
+
+The floorplan check's utilization is taken before the spares enter. The
+largest distance from a core cell to its nearest cluster is 182 um on the
+routed grade, at the clock root buffer by the south edge, and 96% of the core
+cells have a cluster within 120 um. The clusters nearest the 32
+``SAMPLE_CYCLES`` registers offer 37 ``and2``, 18 ``mux2``, 33 inverters, 17
+buffers and 17 ``or2`` within 350 um. The own check ``check-spares`` gives
+these figures on the spare stage's DEF and on the final DEF, counts each
+cluster's spares by type against the mix, and holds every spare input on a
+tie cell of its cluster and every output open. The spare flip-flops' Q pins
+drive the next scan input of their chain and nothing else.
+
+The three equivalence checks were run on the first netlists with spares, and
+each passed without a setting for them. The project's own equivalence of the
+stitched netlist with the RTL pairs no spare flip-flop with a register of the
+RTL, leaves the 57 of them unpaired, and sets aside the 57 diode pins, which
+only load a net. The open outputs of the other spares lie in no compared
+cone. Sign-off's ``equiv`` and ``rtl`` compared the routed netlist's 6,738
+registers that the reference has, as in release 1.3, and passed. The spare
+flip-flops have no counterpart in the reference and feed no output, register
+or macro input, so neither check lists them.
 
 Revision C
 ----------
@@ -1359,3 +1492,187 @@ ports, the constraints, the cycle budget and the latency.
 The resynthesized patched RTL is the reference of sign-off's equivalence,
 and the project's own equivalence proves the ECO's netlist equal to the
 patched RTL with ``scan_en`` low.
+
+Metal revision 1 of the 125 MHz grade
+-------------------------------------
+
+Metal revision 1 (``fofb_engine_125_m1``) is the first change of the grade
+that is made in the metal and via layers alone, on the grade's routed
+database. It changes three register functions and nothing else. Its ports,
+pins, outline, cells, their places, the fill and the clock tree are the
+grade's, and its cycle counts and setpoints are the grade's. The changes are
+patches in ``eco/`` to copies of the grade's RTL, testbench and model, and
+the grade's own files stay as they are.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - RTL
+     - Cells used
+   * - ``STATUS.INIT_BUSY`` also reads 1 while an initialization pass is
+       pending
+     - bit 0 of ``STATUS`` reads ``init_busy | init_pending``
+     - one ``or2`` at the register read selection
+   * - ``CONTROL.CLEAR`` also clears ``SAMPLE_CYCLES``, with priority over
+       the end of a sample
+     - ``clear_counters`` forces the next value of ``sample_cycles`` to 0
+       after its existing update
+     - an AND of each of the 32 registers' next state with the inverted
+       clear, one inverter and buffers for the 32 new loads
+   * - ``ID`` reads 0x46424533
+     - ``BLOCK_ID`` bit 1 set
+     - revision bit 1 moves from its tie-low to its tie-high cell
+
+STATUS window
+^^^^^^^^^^^^^
+
+``CONTROL.INIT`` sets ``init_pending``. A pass that is requested during a
+sample starts once the engine is idle. Let N be the cycle in which
+``sample_finish`` is high. The table gives what a register read whose decode
+falls in each cycle returns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Engine
+     - Grade
+     - Metal revision 1
+   * - before N, after the request
+     - sample running, pass pending
+     - 0x2, then 0x6 once the input is done
+     - 0x3, then 0x7
+   * - N
+     - the sample ends at the close of this cycle
+     - 0x6
+     - 0x7
+   * - N+1
+     - idle with the pass pending, ``init_start`` high
+     - 0x0
+     - 0x1
+   * - N+2 to the end of the pass
+     - ``init_busy`` set
+     - 0x1
+     - 0x1
+
+Software that polls ``STATUS`` for idle after writing ``INIT`` can take the
+grade's 0x0 in cycle N+1 for the end of the pass and load matrices while it
+runs. With metal revision 1, ``STATUS`` never reads idle between the write
+and the end of the pass.
+
+Clear of SAMPLE_CYCLES
+^^^^^^^^^^^^^^^^^^^^^^
+
+``clear_counters`` is high for exactly one cycle C, the cycle after the
+decode of the ``CONTROL`` write. ``sample_cycles`` takes the sample's count
+at the close of cycle N.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clear
+     - Grade
+     - Metal revision 1
+   * - C before N
+     - keeps the earlier count, then takes the new one at N
+     - 0 from C+1, then the new count at N
+   * - C equal to N
+     - the new count
+     - 0, as for the event counters, whose clear also beats an increment
+   * - C after N
+     - the new count
+     - 0 from C+1
+
+A nonzero ``SAMPLE_CYCLES`` read after a clear therefore shows that a sample
+has ended since.
+
+Revision bits and identifier
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``ID`` bits 3:0 read 0001 in the grade and 0011 in metal revision 1. The
+change moves the net of revision bit 1 from its ``u_tie_low`` cell to its
+``u_tie_high`` cell, and no spare is used. The identifier differs from the
+grade's in bit 1 only and from revision C's 0x46424532 as well, so that
+software can tell the three parts apart.
+
+ECO method
+~~~~~~~~~~
+
+The ECO stage (``make m1``) works on a copy of the grade's routed database
+and adds, removes, moves and resizes no cell. It checks this against the
+grade's instance list, masters and places, and stops on any difference.
+
+1. Each change's spares are found by query: the nearest free spare of the
+   needed function to the loads, among the ``spare_*`` instances that still
+   sit on their tie cells.
+2. Their inputs are moved from the tie cells to the functional nets and their
+   outputs to the loads. The STATUS OR takes a true copy of ``init_busy``,
+   because the register holds the complement of its reset value of 1, and
+   drives the single pin at which ``init_busy`` enters bit 0 of the read
+   selection. The clear's inverter drives four ``buf_4`` spares, and each of
+   these drives at most eight of the 32 ANDs, each between a
+   ``sample_cycles`` register's next-state net and its D pin. An ``and2`` or
+   a ``mux2`` with one data input left on its tie-low cell serves as an AND,
+   and the spares are paired with the registers so that the longest wire is
+   as short as it can be.
+3. Revision bit 1's net moves to its tie-high cell.
+4. The wires of every touched net are removed, including the tie nets that
+   lost loads, and those nets alone are routed again by incremental global
+   routing and detailed routing.
+5. Antennas are checked. A violation may be mended only by a spare diode or
+   by the router's layer changes.
+6. Each round is timed with sign-off's views and extraction at the grade's
+   limits: setup at the slow corner, hold at both corners with 0.06 ns of
+   uncertainty and 0.9 ns of transition. A miss is mended with spares (a
+   free ``buf_4``, or an ``or2`` or ``xor2`` with one input left on its tie
+   cell, as a buffer) or by routing, never with a new cell.
+
+The change reaches only the metal and via masks. Sign-off's ``frozen`` check
+holds the cells, their places and the fill (``base_layers``) and the clock
+tree against the grade's routed DEF, and the own check ``check-masks-m1``
+compares the GDS with the grade's layer by layer. The nets that were routed
+again had wires on every routing layer, so all five metal masks and the four
+via masks below TopMetal1 change. The Metal5 and TopMetal1 supply straps and
+every front-end layer stay as the grade has them.
+
+Verification
+~~~~~~~~~~~~
+
+The patched testbench keeps the twelve locked runs. One check changes with
+the function: a ``STATUS`` read that starts during a sample's input with a
+pass requested may now read 0x3 or 0x7. The patched model reads ``ID`` as
+0x46424533, clears its ``SAMPLE_CYCLES`` with ``CONTROL.CLEAR`` and accepts a
+pending pass as busy. The run ``+test=metal_revision`` adds these trials:
+
+- Ten clears placed across a sample's end, from five cycles before it to four
+  after it. The bench finds the cycle in which each clear took effect from
+  the ``DISCARDED_WORDS`` count of words sent after the input, and checks
+  ``SAMPLE_CYCLES`` against the rule of the table above.
+- Twenty-six samples with ``INIT`` written during the input and ``STATUS``
+  polled back to back, the polls not timed from the tick. A sample ends only
+  on every third ``clk`` cycle, so stepping the tick alone moves the end by
+  three cycles or none. The bench therefore shifts the tick and each trial's
+  start together, so that the end moves by one cycle from trial to trial and
+  sweeps more than one poll period. ``STATUS`` must never read idle between
+  the write and the end of the pass.
+- A read of ``ID``.
+
+The run fails on the grade's base RTL on each of the three changes
+(``make VARIANT=m1 test-m1-bench-base``)::
+
+  ERROR metal revision: ID read 46424531, expected 46424533
+  ERROR metal revision: SAMPLE_CYCLES 1526 after a clear in the cycle of the sample's end, expected 0
+  ERROR metal revision: STATUS read idle between the INIT write and the initialization pass, in a read that ended 12 cycles after the sample's end
+
+The patched RTL reaches 99.1% of lines and 99.5% of branches. Sign-off's
+mutation check catches 29 of 30 mutants and 19 of 20 on control logic. Its
+survivors are revision A's 23 and 95, and their proofs pass on the patched
+RTL (``make prove-survivors-m1``). The patched bench also runs on the
+resynthesized and the final netlists (own check ``bench-m1-netlists``).
+Sign-off's ``equiv`` compares the routed netlist with the resynthesized
+patched RTL. The scan chains are the grade's, and the scan shift runs
+through every chain of the final netlist.
