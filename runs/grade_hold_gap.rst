@@ -8,13 +8,14 @@ were better than sign-off's. The path that shows it best is ``scan_in[6]``
 into the scan input of ``u_corrector_unit.push_index[6]`` at the fast corner,
 with 60 ps of hold uncertainty, which is also sign-off's worst hold path.
 
-The runs below were made on the grade's current layout in
-``build/grade_125`` (routed DEF ``70ac8d31...``, the layout of releases 1.1
-and 1.2) and on its last whole sign-off run, ``build/grade_125/signoff_full``,
-with copies of the stage databases in ``build/hold_gap``. The figures of
-+0.066 and +0.028 ns that ``runs/signoff_125.rst`` gives for this path were
-read on the layout of ``fb5a4a1``, which is no longer built. On the current
-layout the gap is 46.6 ps.
+The runs below were made on the grade's layout of releases 1.1 and 1.2 in
+``build/grade_125`` (routed DEF ``70ac8d31...``) and on its whole sign-off
+run of that time, with copies of the stage databases in ``build/hold_gap``.
+The figures of +0.066 and +0.028 ns that ``runs/signoff_125.rst`` gives for
+this path were read on the layout of ``fb5a4a1``, which is no longer built.
+On the layout of releases 1.1 and 1.2 the gap is 46.6 ps. The layouts of
+release 1.3 and later have no hold path from ``scan_in[6]`` to this flop,
+and the script then fails on the path that it is given.
 
 Both figures
 ------------
@@ -267,3 +268,14 @@ Left open
   reference register were not compared with sign-off.
 - The 38 ps of the ``fb5a4a1`` layout were not reproduced, since that layout
   is no longer built.
+
+The script ran in the router alone at first. It read the clock arrivals
+through the sign-off SDC helper's procedures that exist only in the router's
+sessions, so in OpenROAD it stopped (``invalid command name
+"::clock_arrival::sinks"``). It now takes whichever procedure the session has,
+and fails on an SDC without reference pins. On the layout of ``70ac8d31...``
+the router's run gives +0.0313 ns as before, and a run in OpenROAD alone
+gives +0.0335 ns, with every port path within 1.0 ps of sign-off's. On the
+released grade of ``8de64fc`` the worst hold path is ``scan_in[5]`` into
+``u_residual_store.gen_plane[0].entries[13][4]``, +0.0291 ns in the flow
+against +0.0319 ns in sign-off.
