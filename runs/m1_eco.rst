@@ -270,3 +270,17 @@ or 958 flip-flops on each ``clk`` chain and 93 on ``hclk``) and the grade's
 metrics (``clk`` skew 0.234 ns over 1.765 to 1.999 ns at the slow corner,
 every SRAM in its window). ``make VARIANT=m1 test-m1-checks`` saw each
 check fail on its bad input.
+
+Extra DRC rules
+---------------
+
+The kit's extra DRC rules ran once on metal revision 1's GDS (``build/m1/final.gds``,
+sha256 ``fba17523...``, routed DEF ``c8259a60...``) with ``signoff run
+signoff/fofb_engine_125_m1_drc.toml --only drc``, in the background beside
+other runs, in 5,057 s::
+
+  PASS  drc          3 of 3 items passed, 5057 s
+  deck ran 862 KLayout rules; markers in build/m1_drc/drc
+
+No rule gave a marker. The SRAMs are black boxes to the deck, and density was
+not checked.
