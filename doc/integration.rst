@@ -806,8 +806,9 @@ above hold for both.
 .. image:: layout_125.png
    :width: 480
 
-The picture shows the grade's routed block of release 1.3 with its clock
-trees (``make VARIANT=125 layout-picture`` on ``8de64fc``).
+The picture shows the grade's routed block with its clock trees (``make
+VARIANT=125 layout-picture`` on the layout of ``eb63edf``, routed DEF
+``ab1d5356...``, which release 1.4 rebuilds byte for byte).
 
 What differs for the chip is the timing and the power:
 
@@ -840,20 +841,20 @@ What differs for the chip is the timing and the power:
      - ``build/handoff/revision_125``, timed at 8.0 ns
    * - Power at the typical corner, bench workload
      - 20.62 mW at 9.708 ns
-     - 29.64 mW at 8.0 ns
+     - 30.04 mW at 8.0 ns
    * - Static IR drop, VDD and VSS
      - 0.156% and 0.157%
-     - 0.183% and 0.157%
+     - 0.161% and 0.191%
    * - Constraints
      - ``constraints/fofb_engine_func.sdc``, ``fofb_engine_shift.sdc``
      - ``constraints/fofb_engine_125_func.sdc``, ``fofb_engine_125_shift.sdc``
 
 Each part's power is the figure that the power check of its own sign-off run
 gives at its own period, and the supply drop follows from it. Revision A's is
-that of the sign-off run above, and the grade's that of the release 1.3 run
-of ``8de64fc``.
+that of the sign-off run above, and the grade's that of the release 1.4 run
+of ``5c5b5f2``.
 The other figures in the sections above are revision A's. The grade's ``clk``
-insertion is 1.758 to 1.969 ns at the slow corner and 0.731 to 0.827 ns at
+insertion is 1.764 to 1.999 ns at the slow corner and 0.767 to 0.857 ns at
 the fast one (own check ``metrics-125`` in the same run). These workload
 figures understate the power in operation. Size your grid for the grade's
 power at 80 kHz below.
@@ -901,7 +902,7 @@ Power at 80 kHz
 
 The grade runs one sample of both planes every 12.5 us. At that rate it
 draws the power below, which you should use to size the supply and the grid.
-The 29.64 mW in the table above is the average over the bench's workload,
+The 30.04 mW in the table above is the average over the bench's workload,
 which spends most of its 1.14 ms loading coefficients over the bus and runs
 only twelve samples, so it is not the power in operation.
 
@@ -912,24 +913,24 @@ only twelve samples, so it is not the power in operation.
      - Typical, 1.20 V, 25 C
      - Fast, 1.32 V, -40 C
    * - ``clk`` tree and clock gates
-     - 10.1 mW
-     - 12.5 mW
+     - 10.2 mW
+     - 12.6 mW
    * - Registers
-     - 30.6 mW
-     - 36.3 mW
+     - 30.9 mW
+     - 36.7 mW
    * - Other logic
-     - 11.5 mW
-     - 13.9 mW
+     - 11.6 mW
+     - 14.1 mW
    * - SRAMs (coefficient SRAMs alone)
      - 28.1 mW (22.3 mW)
      - 36.6 mW (29.1 mW)
    * - Total
-     - 80.3 mW, 66.9 mA
-     - 99.4 mW, 75.3 mA
+     - 80.8 mW, 67.4 mA
+     - 100.0 mW, 75.7 mA
 
 The figures come from the power trace (``make VARIANT=125
 power-trace-125``, run record "Power of the 125 MHz grade at 80 kHz") on the
-routed layout of ``8de64fc``, in the release 1.3 run. It takes the activity
+routed layout of ``5c5b5f2``, in the release 1.4 run. It takes the activity
 of eight back-to-back samples of the workload on the routed netlist, one every 12,975 ns, and
 scales their dynamic power to 12,500 ns. That makes the figures upper bounds,
 at most 4% high. The SRAM power is counted from the reads and writes at each
@@ -947,15 +948,15 @@ supply as in the section "Supply drop", is:
      - Typical
      - Fast
    * - ``VDD``
-     - 3.44 mV, 0.286%
-     - 3.71 mV, 0.281%
+     - 3.05 mV, 0.254%
+     - 3.30 mV, 0.250%
    * - ``VSS``
-     - 3.24 mV, 0.270%
-     - 3.49 mV, 0.265%
+     - 2.92 mV, 0.243%
+     - 3.15 mV, 0.239%
 
 Of a 3% budget, about 2.7% is left for your grid up to the straps. The rough
 strap estimate of "Supply drop" grows with the current: at 80 kHz and the
-fast corner a strap carries its 1/34 of 75.3 mA, about 2.2 mA, and drops
+fast corner a strap carries its 1/34 of 75.7 mA, about 2.2 mA, and drops
 about 8 mV (0.6%) when you feed it from one end only and about 2 mV when you
 feed it from both ends.
 
