@@ -142,25 +142,37 @@ proc read_parasitics {corner} {
     return
   }
 
-  # Pass over inputs that nothing reads, whose nets have no wire
+  # Pass over inputs that nothing reads and cell outputs that drive nothing,
+  # such as spare cells and open tie cells, whose nets have no wire
   set missing {}
   set unread {}
+  set open {}
+  set block [ord::get_db_block]
   regexp {unannotated drivers\.\n(.*?)Found} $text -> names
   foreach name [split [string trim $names] \n] {
     set name [string trim $name]
-    set bterm [[ord::get_db_block] findBTerm $name]
+    set bterm [$block findBTerm $name]
+    set iterm NULL
+    foreach candidate [list $name [string map {\\ {}} $name]] {
+      if {$bterm eq "NULL" && $iterm eq "NULL"} {
+        set iterm [$block findITerm $candidate]
+      }
+    }
     if {$bterm ne "NULL" && [$bterm getNet] ne "NULL" && [llength [[$bterm getNet] getITerms]] == 0} {
       lappend unread $name
+    } elseif {$iterm ne "NULL" && ([$iterm getNet] eq "NULL"
+        || ([llength [[$iterm getNet] getITerms]] == 1 && [llength [[$iterm getNet] getBTerms]] == 0))} {
+      lappend open $name
     } else {
       lappend missing $name
     }
   }
-  if {[llength $missing] + [llength $unread] != $drivers} {
+  if {[llength $missing] + [llength $unread] + [llength $open] != $drivers} {
     fail spef_annotation_$corner "cannot read the $drivers unannotated drivers"
   } elseif {[llength $missing] > 0} {
     fail spef_annotation_$corner "[llength $missing] drivers have no parasitics in [file tail [corner_spef $corner]]: [lrange $missing 0 9]"
   } else {
-    pass spef_annotation_$corner "every driver is annotated but [llength $unread] unread inputs ([join $unread { }])"
+    pass spef_annotation_$corner "every driver is annotated but [llength $unread] unread inputs ([join $unread { }]) and [llength $open] cell outputs that drive nothing"
   }
 }
 
