@@ -1026,7 +1026,7 @@ footprint, the supply straps, the clock tree, the constraints
 (``constraints/fofb_engine_125_func.sdc`` and ``fofb_engine_125_shift.sdc``)
 and the port budgets. Take its views from ``build/handoff/revision_m1``
 (``make handoff-m1``). They have the files and names of the grade's table
-above.
+above, and they read back in the release 1.4 build of ``5c5b5f2``.
 
 A metal revision is made from the grade's base masks. The masks that change
 are:

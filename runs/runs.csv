@@ -51,3 +51,4 @@ signoff_125_record3,eb63edf,sign-off,0.391,0.000,0.056,0,0,737673,39709,"grade w
 m1_eco,9408f49,final,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 on the grade's routed database: 40 spares used, 103 nets rerouted, 0 cells added, removed, moved or resized; round 1 left 10 pins over 0.9 ns, round 2 buffered two nets with spare xor2 cells (0.875 ns); Metal1 to Metal5 and Via1 to Via4 change, front-end layers and TopMetal1 equal; figures from sign-off's views and extraction"
 signoff_m1_record,c055e2f,sign-off,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 with --record on build/m1, 2,396 s: SIGNOFF PASS (30 passed, frozen 6 of 6 with base_layers and clock_tree), 30.05 mW, mutants 29 of 30 and 19 of 20; every own check and test-m1-checks pass"
 drc_extra_m1,c055e2f,drc,,,,,0,737673,39709,"kit's extra DRC rules once on metal revision 1's GDS (fba17523...), signoff run signoff/fofb_engine_125_m1_drc.toml --only drc: PASS, 862 rules, 0 markers, 5,057 s; SRAMs black boxes, density not checked"
+release_1_4,5c5b5f2,sign-off,0.391,0.000,0.056,0,0,737673,39709,"make signoff --release from a clean checkout, 10,668 s: revision A PASS (30), B FAIL on frozen alone, C PASS (31), grade PASS (31, record 18 of 18), metal revision 1 PASS (31, record 18 of 18, frozen 6 of 6); A/B/C byte-identical to release 1.3, grade DEF ab1d5356..., M1 DEF c8259a60... as recorded; the disk filled during M1's mask test, which then passed, and the hand-off read-back passed for all five parts with the check of 37fb5e1 (open spare outputs). Figures are the grade's"
