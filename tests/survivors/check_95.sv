@@ -27,6 +27,16 @@ module survivor_check_95 (
   input logic               orbit_done
 );
 
+  // Stages of products 3 and 7, one later in the grade's pipeline and with
+  // the grade's stage 6b between 6 and 7
+`ifdef FOFB_GRADE_125
+  localparam int STAGE_3 = 7;
+  localparam int STAGE_7 = 12;
+`else
+  localparam int STAGE_3 = 6;
+  localparam int STAGE_7 = 10;
+`endif
+
   logic        mutant_done;
   logic [63:0] mutant_data;
   logic [31:0] mutant_host_rdata;
@@ -163,49 +173,18 @@ module survivor_check_95 (
       assert (u_mutant_unit.state_2b == u_corrector_unit.state_2b);
       assert (u_mutant_unit.previous_2b == u_corrector_unit.previous_2b);
     end
-    if (u_corrector_unit.stage[7]) begin
-      assert (u_mutant_unit.filter_product_3 == u_corrector_unit.filter_product_3);
-      assert (u_mutant_unit.clamp_3 == u_corrector_unit.clamp_3);
-      assert (u_mutant_unit.limit_3 == u_corrector_unit.limit_3);
-      assert (u_mutant_unit.pole_3 == u_corrector_unit.pole_3);
-      assert (u_mutant_unit.state_3 == u_corrector_unit.state_3);
-      assert (u_mutant_unit.previous_3 == u_corrector_unit.previous_3);
-    end
-    if (u_corrector_unit.stage[8]) begin
-      assert (u_mutant_unit.clamped_4 == u_corrector_unit.clamped_4);
-      assert (u_mutant_unit.low_4 == u_corrector_unit.low_4);
-      assert (u_mutant_unit.high_4 == u_corrector_unit.high_4);
-      assert (u_mutant_unit.pole_4 == u_corrector_unit.pole_4);
-      assert (u_mutant_unit.state_4 == u_corrector_unit.state_4);
-    end
-    if (u_corrector_unit.stage[9]) begin
-      assert (u_mutant_unit.setpoint_5 == u_corrector_unit.setpoint_5);
-      assert (u_mutant_unit.pole_5 == u_corrector_unit.pole_5);
-      assert (u_mutant_unit.state_5 == u_corrector_unit.state_5);
-    end
-    if (u_corrector_unit.stage[10]) begin
-      assert (u_mutant_unit.error_6 == u_corrector_unit.error_6);
-      assert (u_mutant_unit.weight_6 == u_corrector_unit.weight_6);
-      assert (u_mutant_unit.setpoint_6 == u_corrector_unit.setpoint_6);
-      assert (u_mutant_unit.state_6 == u_corrector_unit.state_6);
-    end
     if (u_corrector_unit.stage[11]) begin
       assert (u_mutant_unit.update_low_6b == u_corrector_unit.update_low_6b);
       assert (u_mutant_unit.update_high_6b == u_corrector_unit.update_high_6b);
       assert (u_mutant_unit.setpoint_6b == u_corrector_unit.setpoint_6b);
       assert (u_mutant_unit.state_6b == u_corrector_unit.state_6b);
     end
-    if (u_corrector_unit.stage[12]) begin
-      assert (u_mutant_unit.update_product_7 == u_corrector_unit.update_product_7);
-      assert (u_mutant_unit.setpoint_7 == u_corrector_unit.setpoint_7);
-      assert (u_mutant_unit.state_7 == u_corrector_unit.state_7);
-    end
     if (u_corrector_unit.stage[13]) begin
       assert (u_mutant_unit.next_state_8 == u_corrector_unit.next_state_8);
       assert (u_mutant_unit.setpoint_8 == u_corrector_unit.setpoint_8);
     end
-`else
-    if (u_corrector_unit.stage[6]) begin
+`endif
+    if (u_corrector_unit.stage[STAGE_3]) begin
       assert (u_mutant_unit.filter_product_3 == u_corrector_unit.filter_product_3);
       assert (u_mutant_unit.clamp_3 == u_corrector_unit.clamp_3);
       assert (u_mutant_unit.limit_3 == u_corrector_unit.limit_3);
@@ -213,30 +192,29 @@ module survivor_check_95 (
       assert (u_mutant_unit.state_3 == u_corrector_unit.state_3);
       assert (u_mutant_unit.previous_3 == u_corrector_unit.previous_3);
     end
-    if (u_corrector_unit.stage[7]) begin
+    if (u_corrector_unit.stage[STAGE_3 + 1]) begin
       assert (u_mutant_unit.clamped_4 == u_corrector_unit.clamped_4);
       assert (u_mutant_unit.low_4 == u_corrector_unit.low_4);
       assert (u_mutant_unit.high_4 == u_corrector_unit.high_4);
       assert (u_mutant_unit.pole_4 == u_corrector_unit.pole_4);
       assert (u_mutant_unit.state_4 == u_corrector_unit.state_4);
     end
-    if (u_corrector_unit.stage[8]) begin
+    if (u_corrector_unit.stage[STAGE_3 + 2]) begin
       assert (u_mutant_unit.setpoint_5 == u_corrector_unit.setpoint_5);
       assert (u_mutant_unit.pole_5 == u_corrector_unit.pole_5);
       assert (u_mutant_unit.state_5 == u_corrector_unit.state_5);
     end
-    if (u_corrector_unit.stage[9]) begin
+    if (u_corrector_unit.stage[STAGE_3 + 3]) begin
       assert (u_mutant_unit.error_6 == u_corrector_unit.error_6);
       assert (u_mutant_unit.weight_6 == u_corrector_unit.weight_6);
       assert (u_mutant_unit.setpoint_6 == u_corrector_unit.setpoint_6);
       assert (u_mutant_unit.state_6 == u_corrector_unit.state_6);
     end
-    if (u_corrector_unit.stage[10]) begin
+    if (u_corrector_unit.stage[STAGE_7]) begin
       assert (u_mutant_unit.update_product_7 == u_corrector_unit.update_product_7);
       assert (u_mutant_unit.setpoint_7 == u_corrector_unit.setpoint_7);
       assert (u_mutant_unit.state_7 == u_corrector_unit.state_7);
     end
-`endif
 
     // Capture the mutant's data whenever the engine's is captured
     assert (!u_state_arbiter.read_done || mutant_done);
