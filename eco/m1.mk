@@ -5,7 +5,8 @@ M1_SRC := $(M1_DIR)/src
 M1_STAMPS := $(M1_DIR)/stamps
 M1_DESIGN_FILE := design_125_m1.json
 # Patches to copies of rtl/, tb/ and model/, applied in this order
-M1_PATCHES := $(wildcard eco/m1_rtl.patch eco/m1_model.patch eco/m1_tb.patch)
+M1_PATCHES := $(wildcard eco/m1_rtl.patch eco/errata_rtl.patch eco/m1_model.patch eco/errata_model.patch eco/m1_tb.patch \
+    eco/errata_tb.patch)
 M1_ORIGINALS := $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 
 .PHONY: m1-sources m1-synth m1-bench-rtl

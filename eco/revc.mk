@@ -4,7 +4,8 @@ REVC_DIR := build/revc
 REVC_SRC := $(REVC_DIR)/src
 REVC_STAMPS := $(REVC_DIR)/stamps
 # Patches to copies of rtl/, tb/ and model/, applied in this order
-REVC_PATCHES := $(wildcard eco/revc_rtl.patch eco/revc_model.patch eco/revc_tb.patch)
+REVC_PATCHES := $(wildcard eco/revc_rtl.patch eco/errata_rtl.patch eco/revc_model.patch eco/errata_model.patch eco/revc_tb.patch \
+    eco/errata_tb.patch)
 REVC_ORIGINALS := $(wildcard rtl/*.sv tb/*.sv model/*.sv)
 
 .PHONY: revc-sources
