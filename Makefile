@@ -80,6 +80,7 @@ include scripts/revision_bits.mk
 include scripts/spares.mk
 include eco/m1.mk
 include scripts/m1_bench.mk
+include scripts/errata_bench.mk
 include eco/m1_eco.mk
 include scripts/m1_checks.mk
 
