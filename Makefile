@@ -21,20 +21,22 @@ SHIFT_SDC := constraints/$(TOP)_125_shift.sdc
 LAYOUT_SETTINGS := flow/grade_125.tcl
 else ifeq ($(VARIANT),revc)
 # Revision C: the patched copies of the RTL, testbench and model, with
-# revision B's constraints, in revision C's own build folder
+# revision B's constraints and hresetn timed as an AHB input, in revision C's
+# own build folder
 BUILD := build/revc
 CONFIG := signoff/$(TOP)_revc.toml
 DESIGN_FILE := design_revc.json
-FUNC_SDC := constraints/$(TOP)_revb_func.sdc
+FUNC_SDC := constraints/$(TOP)_revc_func.sdc
 SHIFT_SDC := constraints/$(TOP)_revb_shift.sdc
 VARIANT_SOURCES := build/revc/src/applied
 else ifeq ($(VARIANT),m1)
 # Metal revision 1 of the grade: the patched copies of the grade's RTL,
-# testbench and model, with the grade's constraints, in its own build folder
+# testbench and model, with the grade's constraints and hresetn timed as an
+# AHB input, in its own build folder
 BUILD := build/m1
 CONFIG := signoff/$(TOP)_125_m1.toml
 DESIGN_FILE := design_125_m1.json
-FUNC_SDC := constraints/$(TOP)_125_func.sdc
+FUNC_SDC := constraints/$(TOP)_125_m1_func.sdc
 SHIFT_SDC := constraints/$(TOP)_125_shift.sdc
 VARIANT_SOURCES := build/m1/src/applied
 else ifneq ($(VARIANT),)
@@ -288,10 +290,10 @@ CI_STEPS := bench mutants coverage synth place check-placed equiv early test-tre
     test-revision-bits test-spares test-masks-m1 prove-survivors-125 test-prove-survivors-125
 endif
 ifeq ($(VARIANT),m1)
-CI_STEPS := bench mutants prove-survivors-m1 test-prove-survivors-m1 synth equiv-synth test-m1-bench-base
+CI_STEPS := bench mutants prove-survivors-m1 test-prove-survivors-m1 synth equiv-synth test-m1-bench-base test-errata-bench-m1
 endif
 ifeq ($(VARIANT),revc)
-CI_STEPS := bench mutants prove-survivors-revc test-prove-survivors-revc coverage synth equiv-synth
+CI_STEPS := bench mutants prove-survivors-revc test-prove-survivors-revc coverage synth equiv-synth test-errata-bench-revc
 endif
 CI_LOGS := $(BUILD)/ci
 

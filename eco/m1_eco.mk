@@ -19,7 +19,7 @@ M1_START_GDS = $(M1_START_DIR)/final.gds
 M1_START_CHAINS = $(M1_START_DIR)/scan_chains.tsv
 
 # The grade's constraints and limits
-M1_FUNC_SDC := constraints/fofb_engine_125_func.sdc
+M1_FUNC_SDC := constraints/fofb_engine_125_m1_func.sdc
 M1_SHIFT_SDC := constraints/fofb_engine_125_shift.sdc
 M1_HOLD_MARGIN ?= 0.001
 M1_SLEW_LIMIT := 0.9

@@ -331,5 +331,95 @@ move_pin [$low findITerm L_LO] NULL
 move_pin [$high findITerm L_HI] $bit_net
 puts "m1: [plain_name [$bit_net getName]] moved from [plain_name [$low getName]] to [plain_name [$high getName]]"
 
+# Errata: the fabric reset and a tick with ENABLE clear
+# The slave's reset tree leaves the synchronizer for hresetn itself. The
+# test mux that fed the tree takes hresetn on both inputs, so it passes
+# hresetn in either mode, and the synchronizer's flip-flops and any buffer
+# after them stay, with nothing but the hclk chain to drive.
+set stage2 [register $registers u_ahb_slave.u_fabric_reset_sync.sync_stage2]
+set fabric_reset [pin_net $stage2 RESET_B]
+set synchronized [pin_net $stage2 Q]
+set mux_input ""
+foreach load [concat {*}[lmap net [equal_nets $synchronized] {loads_of $net}]] {
+  if {[[$load getMTerm] getName] eq "SCD" || [is_buffer [$load getInst]]} {
+    continue
+  }
+  if {$mux_input ne "" || ![string match sg13g2_mux2_* [[[$load getInst] getMaster] getName]]} {
+    fail "the synchronizer's output reaches [pin_label $load], not one test mux"
+  }
+  set mux_input $load
+}
+if {$mux_input eq ""} {
+  fail "no test mux on the fabric reset synchronizer's output"
+}
+move_pin $mux_input $fabric_reset
+puts "m1: [pin_label $mux_input] moved to [plain_name [$fabric_reset getName]]"
+
+# A tick that finds the sample taking input with ENABLE clear stops it
+# stop = tick & taking_input & ~enable, counted as an abandon and flushed,
+# and sample_busy, input_done and taking_input clear on it. A register that
+# holds its complement takes the other gate.
+set tick_register [register $registers sample_tick_pin]
+set taking_register [register $registers u_orbit_input.taking_input]
+set enable_register [register $registers u_access_port.ctrl_enable]
+set errata_targets {u_sequencer.abandon_event or u_sequencer.flush or u_sequencer.sample_busy and
+                    u_sequencer.input_done and u_orbit_input.taking_input and}
+set target_points {}
+foreach {base kind} $errata_targets {
+  lappend target_points [location [register $registers $base]]
+}
+set centre [centroid $target_points]
+proc errata_tap {register point room} {
+  set tap [true_tap [true_nets $register] 0 $point [expr {$::max_loads + 1 - $room}]]
+  if {$tap eq ""} {
+    fail "no true copy of [plain_name [$register getName]] has room for $room more loads"
+  }
+  return $tap
+}
+set tick_tap [errata_tap $tick_register $centre 1]
+set taking_tap [errata_tap $taking_register $centre 1]
+set enable_tap [errata_tap $enable_register $centre 2]
+set tick_taking_n [new_net m1_errata_tick_taking_n]
+set stop [new_net m1_errata_stop]
+set stop_n [new_net m1_errata_stop_n]
+foreach {pattern purpose a b output} [list sg13g2_nand2_* "errata tick and taking_input" $tick_tap $taking_tap $tick_taking_n \
+                                           sg13g2_nor2_* "errata stop" $tick_taking_n $enable_tap $stop \
+                                           sg13g2_or2_* "errata stop, inverted" $tick_taking_n $enable_tap $stop_n] {
+  set gate [take_spare [list $pattern] $centre $purpose]
+  move_pin [$gate findITerm A] $a
+  move_pin [$gate findITerm B] $b
+  foreach iterm [$gate getITerms] {
+    if {[$iterm isOutputSignal]} {
+      move_pin $iterm $output
+    }
+  }
+}
+foreach {base kind} $errata_targets {
+  set flop [register $registers $base]
+  if {[holds_complement $flop]} {
+    set kind [expr {$kind eq "or" ? "and" : "or"}]
+  }
+  set next_net [pin_net $flop D]
+  set output [new_net m1_errata_[string map {. _} $base]_d]
+  if {$kind eq "or"} {
+    set gate [take_spare {sg13g2_or2_*} [location $flop] "errata $base"]
+    move_pin [$gate findITerm A] $next_net
+    move_pin [$gate findITerm B] $stop
+  } else {
+    set gate [take_spare {sg13g2_and2_* sg13g2_mux2_*} [location $flop] "errata $base"]
+    if {[string match sg13g2_mux2_* [[$gate getMaster] getName]]} {
+      move_pin [$gate findITerm A1] $next_net
+      move_pin [$gate findITerm S] $stop_n
+    } else {
+      move_pin [$gate findITerm A] $next_net
+      move_pin [$gate findITerm B] $stop_n
+    }
+  }
+  move_pin [$gate findITerm X] $output
+  move_pin [$flop findITerm D] $output
+  puts "m1: [plain_name [$flop getName]] takes its next state through [plain_name [$gate getName]] with the $kind of the stop"
+}
+puts "m1: tick [plain_name [$tick_tap getName]], taking_input [plain_name [$taking_tap getName]], ENABLE [plain_name [$enable_tap getName]]"
+
 route_round $out
 close_round $out

@@ -51,6 +51,7 @@ REVC_NETLIST := $(REVC_DIR)/final.v
 REVC_GDS := $(REVC_DIR)/final.gds
 REVC_CHAINS := $(REVC_DIR)/scan_chains.tsv
 REVC_CONFIG := signoff/$(TOP)_revc.toml
+REVC_FUNC_SDC := constraints/$(TOP)_revc_func.sdc
 REVC_SIGNOFF_OUT ?= $(REVC_DIR)/signoff
 REVC_SCRIPTS := eco/revc.mk eco/revc_unit.py eco/revc_clock_table.tcl eco/revc_eco.tcl $(REVB_SCRIPTS)
 
@@ -85,7 +86,7 @@ $(REVC_ECO_DIR)/settings.txt: FORCE
 
 $(REVC_STAMPS)/eco.sha256: $(REVB_DB) $(REVB_DEF) $(REVC_UNIT) $(REVC_SYNTH) $(REVC_ECO_DIR)/settings.txt FORCE
 	$(call content_stamp,$(REVB_DB) $(REVB_DEF) $(REVC_UNIT) $(REVC_SYNTH) $(SCAN_CHAINS) $(REVC_ECO_DIR)/settings.txt \
-	    $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(REVC_SCRIPTS) tools/tools.mk)
+	    $(REVB_FUNC_SDC) $(REVB_SHIFT_SDC) $(REVC_FUNC_SDC) $(REVC_SCRIPTS) tools/tools.mk)
 
 # Add the mask to a copy of revision B, then run revision B's repair rounds
 # Each step of the ECO saves its database in $(REVC_ECO_DIR), and each round
@@ -112,7 +113,7 @@ $(REVC_DB) $(REVC_DEF) $(REVC_NETLIST) $(REVC_CHAINS) &: $(REVC_STAMPS)/eco.sha2
 	    test -n "$$added" || { echo "FAIL: the ECO printed no count"; exit 1; }; \
 	    echo "revc: the repair rounds have $$(( $(REVC_BUDGET) - added )) of the $(REVC_BUDGET) instances left"; \
 	    REVB_DIR=$(REVC_ROUNDS_DIR) START_DB=$(REVC_ECO_DIR)/steps/round.odb START_DEF=$(REVC_ECO_DIR)/steps/round.def \
-	    START_NETLIST=$(REVC_ECO_DIR)/steps/round.v FUNC_SDC=$(REVB_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
+	    START_NETLIST=$(REVC_ECO_DIR)/steps/round.v FUNC_SDC=$(REVC_FUNC_SDC) SHIFT_SDC=$(REVB_SHIFT_SDC) \
 	    HOLD_MARGIN=$(REVC_HOLD_MARGIN) SLEW_LIMIT=$(REVB_SLEW_LIMIT) SLEW_MARGIN=$(REVC_SLEW_MARGIN) \
 	    MAX_ROUNDS=$(REVC_MAX_ROUNDS) BUDGET=$$(( $(REVC_BUDGET) - added )) PNR_RUN="$(PNR_RUN)" bash eco/revb_rounds.sh
 	cp $(REVC_ROUNDS_DIR)/final.odb $(REVC_DB)

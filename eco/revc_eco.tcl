@@ -282,6 +282,95 @@ for {set bit 0} {$bit < 32} {incr bit} {
 puts "eco step 2: $edits gates edited in"
 write_db $out/2_edit.odb
 
+# Errata: the fabric reset and a tick with ENABLE clear
+# The slave's reset tree leaves the synchronizer for hresetn itself. The
+# test mux that fed the tree takes hresetn on both inputs, so it passes
+# hresetn in either mode, and the synchronizer's flip-flops and any buffer
+# after them stay, with nothing but the hclk chain to drive.
+set stage2 [register u_ahb_slave.u_fabric_reset_sync.sync_stage2]
+set fabric_reset [pin_net $stage2 RESET_B]
+set synchronized [pin_net $stage2 Q]
+set test_mux ""
+set copies [list $synchronized]
+for {set index 0} {$index < [llength $copies]} {incr index} {
+  foreach iterm [[lindex $copies $index] getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      lappend copies [pin_net [$iterm getInst] X]
+    }
+  }
+}
+foreach iterm [concat {*}[lmap net $copies {$net getITerms}]] {
+  if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"
+      && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+    if {$test_mux ne "" || ![string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
+      fail "the synchronizer's output reaches [[$iterm getInst] getName]/[[$iterm getMTerm] getName], not one test mux"
+    }
+    set test_mux $iterm
+  }
+}
+if {$test_mux eq ""} {
+  fail "no test mux on the fabric reset synchronizer's output"
+}
+$test_mux disconnect
+$test_mux connect $fabric_reset
+lappend touched_nets [$synchronized getName] [$fabric_reset getName]
+puts "eco errata: [[$test_mux getInst] getName]/[[$test_mux getMTerm] getName] moved to [$fabric_reset getName]"
+
+# Nearest copy of a signal with a free load, down its buffers
+proc buffered_tap {net} {
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue candidate]
+    if {[load_count $candidate] < $::max_fanout} {
+      return $candidate
+    }
+    foreach iterm [$candidate getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend queue [pin_net [$iterm getInst] X]
+      }
+    }
+  }
+  fail "no copy of [$net getName] with a free load"
+}
+
+# A tick that finds the sample taking input with ENABLE clear stops it
+# stop = tick & taking_input & ~enable, counted as an abandon and flushed,
+# and sample_busy, input_done and taking_input clear on it.
+set tick_loads [[[$block findBTerm sample_tick] getNet] getITerms]
+set tick_buffer [[lindex $tick_loads 0] getInst]
+if {[llength $tick_loads] != 1 || ![string match sg13g2_buf_* [[$tick_buffer getMaster] getName]]} {
+  fail "sample_tick does not reach the core through one input buffer"
+}
+set tick_net [pin_net $tick_buffer X]
+set taking [register u_orbit_input.taking_input]
+set enable [register u_access_port.ctrl_enable]
+set taking_tap [buffered_tap [pin_net $taking Q]]
+set enable_tap [buffered_tap [pin_net $enable Q]]
+set tick_tap [buffered_tap $tick_net]
+set tick_taking_n [odb::dbNet_create $block errata_tick_taking_n]
+set stop [odb::dbNet_create $block errata_stop]
+set stop_n [odb::dbNet_create $block errata_stop_n]
+foreach {name master a b y output} [list errata_tick_taking sg13g2_nand2_1 $tick_tap $taking_tap Y $tick_taking_n \
+                                      errata_stop_gate sg13g2_nor2_1 $tick_taking_n $enable_tap Y $stop \
+                                      errata_stop_n_gate sg13g2_or2_1 $tick_taking_n $enable_tap X $stop_n] {
+  set gate [odb::dbInst_create $block [master_of $master] $name]
+  [$gate findITerm A] connect $a
+  [$gate findITerm B] connect $b
+  [$gate findITerm $y] connect $output
+  lappend added $name
+  lappend touched_nets [$a getName] [$b getName] [$output getName]
+}
+foreach {base master side} {u_sequencer.abandon_event sg13g2_or2_1 stop u_sequencer.flush sg13g2_or2_1 stop
+                            u_sequencer.sample_busy sg13g2_and2_1 stop_n u_sequencer.input_done sg13g2_and2_1 stop_n
+                            u_orbit_input.taking_input sg13g2_and2_1 stop_n} {
+  set flop [register $base]
+  set label [string map {. _} $base]
+  insert_gate $flop $master errata_$label errata_${label}_d A B [set $side] X
+  puts "eco errata: [$flop getName] takes its next state through $master with [[set $side] getName]"
+}
+puts "eco errata: tick [$tick_tap getName], taking_input [$taking_tap getName], ENABLE [$enable_tap getName]"
+write_db $out/2_errata.odb
+
 # Step 3: place the new cells next to what they connect to
 # Each new cell moves to the mean of the pins on its nets, with nets of more
 # than 20 pins left out, so that reset, scan enable and clock do not pull.

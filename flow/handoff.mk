@@ -41,14 +41,14 @@ HANDOFF_REPORT_125 ?= $(GRADE_BUILD)/signoff_full/report.json
 # revision B's constraints.
 REVC_BUILD := build/revc
 HANDOFF_LAYOUT_c = $(REVC_BUILD)
-HANDOFF_SDC_c_func = constraints/$(TOP)_revb_func.sdc
+HANDOFF_SDC_c_func = constraints/$(TOP)_revc_func.sdc
 HANDOFF_SDC_c_shift = constraints/$(TOP)_revb_shift.sdc
 HANDOFF_REPORT_c ?= $(REVC_BUILD)/signoff/report.json
 
 # Metal revision 1's folder, with the grade's constraints
 M1_BUILD := build/m1
 HANDOFF_LAYOUT_m1 = $(M1_BUILD)
-HANDOFF_SDC_m1_func = constraints/$(TOP)_125_func.sdc
+HANDOFF_SDC_m1_func = constraints/$(TOP)_125_m1_func.sdc
 HANDOFF_SDC_m1_shift = constraints/$(TOP)_125_shift.sdc
 HANDOFF_REPORT_m1 ?= $(M1_BUILD)/signoff/report.json
 

@@ -16,7 +16,6 @@ REVC_CHECK_DB ?= $(REVC_DB)
 REVC_CHECK_DEF ?= $(REVC_DEF)
 REVC_CHECK_NETLIST ?= $(REVC_NETLIST)
 REVC_CHECK_CHAINS ?= $(REVC_CHAINS)
-REVC_FUNC_SDC ?= $(REVB_FUNC_SDC)
 REVC_RTL_FILES ?= $(addprefix $(REVC_RTL_DIR)/,$(notdir $(shell python3 -c \
     'import json; print(" ".join(json.load(open("$(REVC_DESIGN_FILE)"))["files"]))' 2>/dev/null)))
 

@@ -34,7 +34,7 @@ name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 # Modes
 [[mode]]
 name = "func"
-sdc = "constraints/fofb_engine_125_func.sdc"
+sdc = "constraints/fofb_engine_125_m1_func.sdc"
 
 [[mode]]
 name = "shift"
@@ -115,9 +115,3 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_ahb_slave.u_core_reset_set.sync_stage1", "u_ahb_slave.u_core_reset_set.sync_stage2"]
 reason = "The core reset sets the core-reset status asynchronously, and its release is taken into hclk in two stages before u_core_reset_status"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_ahb_slave.u_fabric_reset_sync.sync_stage1", "u_ahb_slave.u_fabric_reset_sync.sync_stage2"]
-reason = "The fabric reset is asserted asynchronously and released through a two-stage synchronizer on hclk"

@@ -31,11 +31,12 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
-# Modes of revision A with revision B's constraints, unchanged: the mask's
-# registers are on clk and written from the access port's core side
+# Modes of revision A with revision B's constraints, but for hresetn, which the
+# AHB slave now takes directly and which is timed as an AHB input. The mask's
+# registers are on clk and written from the access port's core side.
 [[mode]]
 name = "func"
-sdc = "constraints/fofb_engine_revb_func.sdc"
+sdc = "constraints/fofb_engine_revc_func.sdc"
 
 [[mode]]
 name = "shift"
@@ -107,9 +108,3 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_ahb_slave.u_core_reset_set.sync_stage1", "u_ahb_slave.u_core_reset_set.sync_stage2"]
 reason = "The core reset sets the core-reset status asynchronously, and its release is taken into hclk in two stages before u_core_reset_status"
-
-[[crossing]]
-scheme = "reset"
-from = ["hresetn"]
-to = ["u_ahb_slave.u_fabric_reset_sync.sync_stage1", "u_ahb_slave.u_fabric_reset_sync.sync_stage2"]
-reason = "The fabric reset is asserted asynchronously and released through a two-stage synchronizer on hclk"
