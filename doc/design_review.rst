@@ -14,7 +14,8 @@ made by reading it against the requirements before the RTL was changed.
 Findings R15 to R19 come from a review of the plan for the 125 MHz speed
 grade, made before the grade's RTL was written. Findings R30 to R32 come from a
 review of the plan for the grade's spare cells, revision bits and metal
-revision 1, made before the spare stage was written.
+revision 1, made before the spare stage was written. Findings R33 and R34
+are faults of the RTL that revision C and metal revision 1 mend.
 
 Every bench run named here passes on the current RTL. A covering run that
 has not yet been made is marked open.
@@ -477,3 +478,31 @@ has not yet been made is marked open.
        cell to a cluster on the grade's final DEF; the patched testbench's
        ``metal_revision`` run, which ``test-m1-bench-base`` sees fail on the
        grade's base RTL
+   * - R33
+     - ``hresetn`` is released just after a rising edge of ``hclk``, as
+       AHB-Lite allows, and the master drives a NONSEQ write to ``SHIFT`` in
+       that cycle. The slave is still held by its two-stage reset
+       synchronizer, so the write is answered OKAY and lost, and a read of
+       ``ID`` in that cycle returns 0.
+     - high
+     - Revision C and metal revision 1 take ``eco/errata_rtl.patch``. Their
+       slave is cleared by ``hresetn`` directly, and the rise of ``hresetn``
+       is timed as an AHB input, with recovery and removal. Revisions A and B
+       and the grade's base layers keep the fault, and the specification
+       gives the master's rule for them.
+     - bench run ``test=fabric_reset`` of revision C and metal revision 1;
+       ``make test-errata-bench-revc`` and ``test-errata-bench-m1`` see it
+       fail on the RTL without the mend
+   * - R34
+     - ``CONTROL.ENABLE`` is cleared while a sample waits for a lost word
+       y 40. The next tick is ignored, and the next period's words y 40 to
+       71 complete the old sample, so 80 setpoints follow from the readings
+       of two periods.
+     - high
+     - Revision C and metal revision 1 take ``eco/errata_rtl.patch``. A tick
+       ends a sample that is still taking input whether or not ``ENABLE`` is
+       set, and ``ABANDONED`` counts it. With ``ENABLE`` clear no sample
+       starts. Revisions A and B and the grade's base layers keep the fault.
+     - bench run ``test=stream`` of revision C and metal revision 1;
+       ``make test-errata-bench-revc`` and ``test-errata-bench-m1`` see it
+       fail on the RTL without the mend

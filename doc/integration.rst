@@ -460,7 +460,8 @@ outside, against its own clock.
 Resets
 ------
 
-Both resets are active low and asynchronous to both clocks.
+Both resets are active low and may be asserted asynchronously to both
+clocks. ``rst_n`` is also released asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -480,10 +481,20 @@ Both resets are active low and asynchronous to both clocks.
        pass then runs for about 460 ``clk`` cycles.
    * - ``hresetn``
      - 8 ``clk`` cycles and 4 ``hclk`` cycles
-     - asserted asynchronously, released through two ``hclk`` stages
+     - the AHB slave's registers directly
      - the AHB slave and its synchronizers, while the core side cancels or
        completes an access within that time
-     - the slave takes transfers from the third rising edge of ``hclk``
+     - the slave takes a transfer whose address phase is at the first rising
+       edge of ``hclk``
+
+Release ``hresetn`` just after a rising edge of ``hclk``, as AHB-Lite
+requires, within the input delay of the AHB inputs in Port budgets. The
+functional constraints of revision C and metal revision 1 give ``hresetn``
+that input delay and time its recovery and removal at the slave's registers,
+in place of the bound that Crossing exceptions lists. Revisions A and B and
+the grade's base layers release ``hresetn`` through a synchronizer, and your
+master must then follow the rule that the specification gives in the section
+Revision C.
 
 With the nominal clocks the minimum is 80 ns (4 ``hclk`` cycles), and both
 clocks must run during it. The reset simulation of the sign-off run saw
@@ -1020,13 +1031,16 @@ Metal revision 1 of the grade
 ``fofb_engine_125_m1`` is the grade with three register changes made in the
 metal and via layers alone: ``STATUS.INIT_BUSY`` also reads 1 while an
 initialization pass is pending, ``CONTROL.CLEAR`` also clears
-``SAMPLE_CYCLES``, and ``ID`` reads 0x46424533. The interface description
-gives the register behaviour. Everything the chip sees is the grade's: the
-footprint, the supply straps, the clock tree, the constraints
-(``constraints/fofb_engine_125_func.sdc`` and ``fofb_engine_125_shift.sdc``)
-and the port budgets. Take its views from ``build/handoff/revision_m1``
-(``make handoff-m1``). They have the files and names of the grade's table
-above, and they read back in the release 1.4 build of ``5c5b5f2``.
+``SAMPLE_CYCLES``, and ``ID`` reads 0x46424533. It also takes the two mends
+that the section Revision C names. The interface description gives the
+register behaviour. Apart from the timing of ``hresetn`` (see Resets),
+everything the chip sees is the grade's: the footprint, the supply straps, the
+clock tree, the shift-mode constraints (``constraints/fofb_engine_125_shift.sdc``)
+and the port budgets. Its functional constraints are
+``constraints/fofb_engine_125_m1_func.sdc``. Take its views from
+``build/handoff/revision_m1`` (``make handoff-m1``). They have the files and
+names of the grade's table above, and they read back in the release 1.4 build
+of ``5c5b5f2``.
 
 A metal revision is made from the grade's base masks. The masks that change
 are:
@@ -1060,6 +1074,12 @@ with revision B's constraints, outline, keep-out, pins, supply straps and
 port budgets, so the chip floorplan of revisions A and B serves it too.
 Software tells the parts apart by ``ID``.
 
+Revision C and metal revision 1 mend two faults of the earlier parts. The AHB
+slave takes a transfer in the first ``hclk`` cycle after ``hresetn`` rises,
+which changes the timing of ``hresetn`` (see Resets). A tick while
+``CONTROL.ENABLE`` is clear ends a sample that is still taking input, so that
+the words of a later period cannot complete it.
+
 .. list-table::
    :header-rows: 1
 
@@ -1083,7 +1103,8 @@ index, or the sample stays incomplete and the next tick abandons it, as in
 revisions A and B. The core reset clears the mask with ``CONTROL.ENABLE``,
 and the fabric reset leaves it. The interface description gives the register
 map. Take revision C's views from ``build/handoff/revision_c`` (``make
-handoff-c``), with revision B's constraints.
+handoff-c``), with ``constraints/fofb_engine_revc_func.sdc`` and revision B's
+shift-mode constraints.
 
 .. image:: layout_revision_c.png
    :width: 480

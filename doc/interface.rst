@@ -272,22 +272,59 @@ The slave answers a transfer (``hsel`` high, ``htrans`` NONSEQ or SEQ,
   memory access waits as the specification's memory arbitration section says.
 - Any other size, an unaligned address or an unmapped address gets a two-cycle
   ERROR response and nothing is performed.
-- While the core-reset status is set every transfer gets a two-cycle ERROR
-  response.
+- While the core is in reset every transfer gets a two-cycle ERROR response
+  and nothing is performed. Near an edge of ``rst_n`` the response depends
+  on the edge of ``hclk`` at which the transfer comes, as given below.
 - IDLE and BUSY transfers get a zero-wait OKAY response.
 - Each beat of a burst is taken as a single transfer. ``hburst`` and ``hprot``
   are ignored.
 
-``hrdata`` holds the last read data. Write data is taken from ``hwdata`` in the
-data phase. A register access takes six or seven wait states, as the clock
-phases fall, and a memory access that the engine grants at once takes about
-eight.
+``hrdata`` holds the last read data, and the fabric reset clears it to 0.
+Write data is taken from ``hwdata`` in the data phase. A register access
+takes six or seven wait states, as the clock phases fall, and a memory access
+that the engine grants at once takes about eight.
 
-The fabric reset is released through two ``hclk`` stages, so the slave takes
-transfers from the third rising edge of ``hclk`` after ``hresetn`` rises. The
-master must keep ``htrans`` at IDLE until then, because a transfer in those two
-cycles is answered OKAY without being performed. A master on the same
-synchronized fabric reset meets this without effort.
+``hresetn`` clears the slave directly. It may fall at any time and must rise
+on a rising edge of ``hclk``, as AHB-Lite requires. The slave performs a
+transfer whose address phase is at the first rising edge of ``hclk`` after
+``hresetn`` rises like any later one, with its usual wait states. Revisions A
+and B and the grade's base layers release the slave later, and the master
+must then follow the rule that the specification gives in the section
+Revision C.
+
+The core-reset status follows ``rst_n`` through synchronizers, so each edge
+of ``rst_n`` is seen by the slave a few ``hclk`` cycles late. In the table,
+edge ``n`` is the ``n``-th rising edge of ``hclk`` after the edge of
+``rst_n``, and a transfer is placed by the edge that ends its address phase.
+Each window allows one edge for metastability in the synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``rst_n``
+     - Transfer
+     - Response
+   * - falls
+     - in its data phase at the fall
+     - OKAY if the core answers first, otherwise ERROR from edge 3 or 4
+   * - falls
+     - at edge 1, 2 or 3
+     - ERROR after at most three wait states
+   * - falls
+     - at edge 4 or later
+     - two-cycle ERROR
+   * - rises
+     - at edge 4 or earlier
+     - two-cycle ERROR
+   * - rises
+     - at edge 5
+     - two-cycle ERROR, or performed with OKAY
+   * - rises
+     - at edge 6 or later
+     - performed with OKAY
+
+If ``hresetn`` rises at the third edge after the rise of ``rst_n`` or later,
+no transfer after it gets ERROR.
 
 Where requests meet
 -------------------
@@ -323,18 +360,28 @@ Where requests meet
      - written in a free cycle; the engine may overwrite it, and the order is
        free
    * - AHB write of ``SHIFT`` during a sample
-     - takes effect at the next drain; the order is free
+     - each result uses the value in force when the drain rounds it, so the
+       results of one pass can mix the old and the new value
    * - ``sample_tick`` during a sample's input
-     - the sample is abandoned and counted, a new one starts
-   * - ``sample_tick`` after a sample's input is complete, or during
-       initialization
+     - the sample is abandoned and counted in ``ABANDONED``. A new one starts
+       if ``CONTROL.ENABLE`` is set. Otherwise none starts, and the words
+       that follow are discarded and counted.
+   * - ``sample_tick`` with ``ENABLE`` set after a sample's input is
+       complete, during initialization, or while an initialization pass is
+       pending and no sample takes input
      - counted in ``OVERRUNS`` and dropped
+   * - ``sample_tick`` with ``ENABLE`` clear and no sample taking input
+     - ignored, not counted
+   * - AHB write that clears ``ENABLE`` during a sample
+     - a sample that has all its words runs to its end, and one still taking
+       input ends at the next tick
    * - BPM word with an unexpected plane or index
      - consumed, counted in ``BAD_WORDS``, dropped
    * - BPM word while no sample takes input
      - consumed, counted in ``DISCARDED_WORDS``, dropped
    * - AHB transfer during ``rst_n`` or until the core-reset status clears
-     - ERROR response, nothing performed
+     - ERROR response, nothing performed, at the edges that AHB-Lite
+       behaviour gives
    * - AHB transfer during ``hresetn``
      - not answered; the bus is in reset
    * - ``rst_n`` or ``hresetn`` while an access is in flight
@@ -505,8 +552,11 @@ Metal revision 1 of the 125 MHz grade
 -------------------------------------
 
 Metal revision 1 (``fofb_engine_125_m1``) is the 125 MHz grade with three
-register changes, made in the metal and via layers alone. Its ports, pins,
-address map, coefficient layout, setpoints and cycle counts are the grade's.
+register changes, made in the metal and via layers alone. Like revision C,
+it takes a transfer in the first cycle after ``hresetn`` rises, and a tick
+with ``ENABLE`` clear ends a sample that is still taking input. Its ports,
+pins, address map, coefficient layout, setpoints and cycle counts are the
+grade's.
 
 .. list-table::
    :header-rows: 1

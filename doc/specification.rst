@@ -299,12 +299,13 @@ idle and ``CONTROL.ENABLE`` is set.
    ends, and the engine is idle, after the last target write.
 
 A word is expected when a sample is taking input: from the cycle after its
-tick until its 144th word is accepted. A word whose plane or index is not the
-expected one is consumed, counted in ``BAD_WORDS`` and dropped, and the same
-word stays expected. A word that arrives when no sample is taking input, during
-initialization included, is consumed, counted in ``DISCARDED_WORDS`` and
-dropped. ``bpm_ready`` is therefore high whenever the core is out of reset,
-except in the cycles in which an AHB access holds the orbit SRAM.
+tick until its 144th word is accepted or a tick abandons the sample. A word
+whose plane or index is not the expected one is consumed, counted in
+``BAD_WORDS`` and dropped, and the same word stays expected. A word that
+arrives when no sample is taking input, during initialization included, is
+consumed, counted in ``DISCARDED_WORDS`` and dropped. ``bpm_ready`` is
+therefore high whenever the core is out of reset, except in the cycles in
+which an AHB access holds the orbit SRAM.
 
 A word taken in the cycle of a tick is judged by the state before the tick.
 It is discarded and counted if no sample was taking input. If a sample was
@@ -313,19 +314,26 @@ abandons. An unexpected word is counted in ``BAD_WORDS``. The expected word
 is dropped with the sample, uncounted, even if it was the sample's 144th
 word.
 
-A tick that comes while a sample is taking input abandons that sample, counts
-it in ``ABANDONED``, and starts a new sample. The start of a sample clears
-the valid bits of the operand and product pipeline, the result buffer, the
-kick queue, the pass counters and the word index. The first product of each
-pass loads its accumulator instead of adding to it, and the residual store is
-refilled by shifting, so that nothing of the abandoned sample reaches the new
-one. The abandoned sample has started
-no corrector update, so it sends no setpoint and changes no state or
-prediction. A tick that comes while the engine is initializing, while a
-sample with complete input is still running, or while an initialization pass
-is pending, is counted in ``OVERRUNS`` and dropped. A tick while
-``CONTROL.ENABLE`` is clear is ignored. Clearing ``ENABLE`` does not stop a
-running sample.
+A tick that comes while a sample is taking input abandons that sample and
+counts it in ``ABANDONED``, whether or not ``CONTROL.ENABLE`` is set. The
+abandoned sample has started no corrector update, so it sends no setpoint and
+changes no state or prediction. With ``ENABLE`` set, a new sample starts at
+that tick. The start of a sample clears the valid bits of the operand and
+product pipeline, the result buffer, the kick queue, the pass counters and
+the word index. The first product of each pass loads its accumulator instead
+of adding to it, and the residual store is refilled by shifting, so that
+nothing of the abandoned sample reaches the new one. With ``ENABLE`` clear,
+no sample starts. The words that follow are discarded and counted in
+``DISCARDED_WORDS``, and an initialization pass that is pending then runs.
+
+With ``ENABLE`` set, a tick that comes while the engine is initializing,
+while a sample with complete input is still running, or while an
+initialization pass is pending and no sample is taking input, is counted in
+``OVERRUNS`` and dropped. With ``ENABLE`` clear, a tick that finds no sample
+taking input is ignored and not counted. A sample that has all its words runs
+to its end when ``ENABLE`` is cleared. Revisions A and B and the grade's base
+layers treat a tick with ``ENABLE`` clear differently, as the section
+Revision C describes.
 
 Initialization
 ~~~~~~~~~~~~~~
@@ -370,13 +378,17 @@ workload run measures both.
    * - last write-back, 8 BPMs
      - about 33
 
-A gap among the x words delays the sample by its length. A gap among the y
-words delays it only by what exceeds about 50 cycles, because passes 1 to 4
-run on while the y words arrive, and their results wait in the accumulators,
-the result buffer and the kick queue. Setpoint backpressure stalls the corrector unit
-once the FIFO is full. A finished pass then waits in the accumulators until
-the result buffer is free, so the controller sweep stalls at the start of its
-next pass, and the model sweep starts later by the same time. Neither stream's backpressure changes a result.
+The corrector unit's slots run freely from the core reset, so a sample ends
+only on every third cycle. Its length varies by up to two cycles with the
+phase of the tick, and a gap among the x words delays it by the gap's length
+within two cycles. A gap among the y words delays it only by what exceeds
+about 50 cycles, because passes 1 to 4 run on while the y words arrive, and
+their results wait in the accumulators, the result buffer and the kick queue.
+Setpoint backpressure stalls the corrector unit once the FIFO is full. A
+finished pass then waits in the accumulators until the result buffer is free,
+so the controller sweep stalls at the start of its next pass, and the model
+sweep starts later by the same time. Neither stream's backpressure changes a
+result.
 
 Memory arbitration
 ------------------
@@ -424,18 +436,37 @@ synchronizers. The address, write data, direction and read data are held
 registers without reset, qualified by the handshake, so neither reset can
 change data that the other domain may be sampling.
 
+Both crossings are full handshakes, and the reset lengths below are given in
+cycles of both clocks, so the function assumes no ratio between the periods.
+It is specified for ``clk`` at its rated period or longer and ``hclk`` from
+20 to 40 ns, at any phase between the two, with cycle-to-cycle jitter within
+the clock uncertainty of the constraints. Timing is closed only at the rated
+periods, and no shorter period is specified. The wait-state counts in the
+interface description hold at the rated periods.
+
 The core reset ``rst_n`` reaches the engine through a synchronizer that both
 asserts and releases it on ``clk``. No register that drives an SRAM input can
 then change within the SRAM's hold window, so a reset never corrupts an SRAM
-word. Every SRAM keeps its contents through ``rst_n`` and ``hresetn``. The
-fabric reset ``hresetn`` is asserted asynchronously and released through a
-synchronizer on ``hclk``.
+word. Every SRAM keeps its contents through ``rst_n`` and ``hresetn``.
+
+The fabric reset ``hresetn`` clears the AHB slave directly, with no
+synchronizer. It may fall at any time and must rise on a rising edge of
+``hclk``, as AHB-Lite requires, and its rise is timed like the other AHB
+inputs. The slave performs a transfer whose address phase is at the first
+rising edge of ``hclk`` after the release like any later one. Revisions A and
+B and the grade's base layers release ``hresetn`` through a synchronizer
+instead, as the section Revision C describes.
 
 A core-reset status is set by ``rst_n`` in two ``hclk`` stages and passes
 through two more ``hclk`` stages that ``rst_n`` does not set, so the AHB
 slave sees both of its edges synchronously. While it is set, the AHB slave
 answers every transfer with an ERROR response, drops a pending request, and
 ``bpm_ready`` and ``setpoint_valid`` stay low because the engine is in reset.
+The fabric reset clears the two later stages, so after ``hresetn`` rises the
+status reads clear for the two ``hclk`` cycles in which it refills. A
+transfer taken in that time still gets ERROR if the core is in reset, because
+the slave checks the status again before it raises the request, which is no
+sooner than the third edge.
 
 The core side cancels an access that it has not started when the synchronized
 request falls. An access that it has started always completes, and its
@@ -458,8 +489,9 @@ request.
      - the AHB slave and its synchronizers; the core side cancels or completes
        its access within that time
 
-A transfer that is answered with ERROR at a reset edge, or that a fabric
-reset cuts off, may have been performed.
+A transfer that is answered with ERROR after wait states at an edge of
+``rst_n``, or that a fabric reset cuts off, may have been performed. The
+interface description gives the window of each edge in ``hclk`` cycles.
 
 Note that one testbench case resets the core in test mode with ``clk``
 stopped. No ``clk`` edge comes while ``rst_n`` is low, so that case takes the
@@ -1293,9 +1325,26 @@ readings are wrong out of the correction at once, while the matrices for the
 reduced set of monitors are computed and loaded. It is a functional ECO on a
 copy of revision B's routed design, for parts made after the lead part's
 correlation. It keeps revision B's constraints (0.06 ns of hold uncertainty
-and a maximum transition of 0.9 ns) and revision A's limits. Revisions A and
-B and the 125 MHz grade stay as released, and a rebuild of each gives the
-same netlist and routed DEF, byte for byte.
+and a maximum transition of 0.9 ns), apart from the timing of ``hresetn``, and
+revision A's limits. Revisions A and B and the 125 MHz grade stay as
+released, and a rebuild of each gives the same netlist and routed DEF, byte
+for byte.
+
+Revision C and metal revision 1 of the grade also take
+``eco/errata_rtl.patch``, which mends two faults. The sections "Sample
+sequence" and "Clocks, resets and modes" describe the mended behaviour.
+Revisions A and B keep the earlier behaviour because the customer's
+requirements freeze their function, and the grade's base layers keep it
+because metal revision 1 is built on them:
+
+- ``hresetn`` is released through a two-stage synchronizer on ``hclk``, so
+  the slave takes transfers from the third rising edge of ``hclk`` after
+  ``hresetn`` rises. A transfer in the first two cycles is answered OKAY with
+  no wait state and is not performed, and the master must keep ``htrans`` at
+  IDLE until then.
+- A tick while ``CONTROL.ENABLE`` is clear is ignored. A sample that is
+  taking input then stays open and can be completed by the words of a later
+  period.
 
 Registers
 ~~~~~~~~~
@@ -1346,8 +1395,8 @@ pass 0, to the residual store or to any later pass. Nothing else changes. The
 BPM's prediction is still computed and written back as the prediction and the
 target, so its residual is right again from the first sample after its bit is
 cleared. With every bit clear, which is the reset state, revision C behaves
-exactly as revisions A and B, apart from the value of ``ID`` and the
-read-back of the five new registers.
+exactly as revisions A and B, apart from the value of ``ID``, the read-back
+of the five new registers and the two mended faults.
 
 The mask covers a monitor whose readings are wrong, not one whose word is
 missing. The disabled BPM's word must still arrive in its place in the
@@ -1430,7 +1479,7 @@ register, and a second register carries the bit to the cycle in which the
 residual is formed. The unit also forms the read data of the five mask
 words and the change of ``ID`` for the read selection.
 
-The changes to revision A's logic are three:
+The mask changes revision A's logic in three places:
 
 - the orbit input zeroes the residual when the unit's bit is set;
 - the access port's read data takes the unit's read data for offsets 0x28
@@ -1460,7 +1509,13 @@ copy of revision B's routed database and saves a database after each step:
 1. The new unit is synthesized on its own, and its cells are added with the
    flip-flops turned into their scan twins.
 2. The residual zeroing and the read correction are gate edits: a gate is put
-   between each changed register's old input net and its data pin.
+   between each changed register's old input net and its data pin. The
+   errata are edits of the same kind. A ``nand2`` and a ``nor2`` form the
+   stop (tick, ``taking_input`` and ``ENABLE`` clear) and an ``or2`` its
+   complement; an ``or2`` before ``abandon_event`` and ``flush`` and an
+   ``and2`` before ``sample_busy``, ``input_done`` and ``taking_input`` take
+   it in. The fabric reset's test mux gets ``hresetn`` on the input that the
+   synchronizer drove, so it passes ``hresetn`` in both modes.
 3. New cells are placed in free sites next to the cells that they connect to.
    Every other cell is locked, except where legalization must move one.
 4. The new clock gates and pipeline registers are hung on existing ``clk``
@@ -1487,7 +1542,7 @@ B. The ports, the pin shapes, the pin order and the outline are frozen and
 held by sign-off against revision B's routed DEF. The SRAMs' places and
 orientations and the supply straps are frozen and held by the project's own
 check. Everything else stays as revision B has it: the clocks, the modes, the
-ports, the constraints, the cycle budget and the latency.
+ports, the cycle budget and the latency.
 
 The resynthesized patched RTL is the reference of sign-off's equivalence,
 and the project's own equivalence proves the ECO's netlist equal to the
@@ -1498,8 +1553,9 @@ Metal revision 1 of the 125 MHz grade
 
 Metal revision 1 (``fofb_engine_125_m1``) is the first change of the grade
 that is made in the metal and via layers alone, on the grade's routed
-database. It changes three register functions and nothing else. Its ports,
-pins, outline, cells, their places, the fill and the clock tree are the
+database. It changes three register functions and, like revision C, mends
+the two faults that the section Revision C lists. Nothing else changes. Its
+ports, pins, outline, cells, their places, the fill and the clock tree are the
 grade's, and its cycle counts and setpoints are the grade's. The changes are
 patches in ``eco/`` to copies of the grade's RTL, testbench and model, and
 the grade's own files stay as they are.
@@ -1620,12 +1676,18 @@ grade's instance list, masters and places, and stops on any difference.
    and the spares are paired with the registers so that the longest wire is
    as short as it can be.
 3. Revision bit 1's net moves to its tie-high cell.
-4. The wires of every touched net are removed, including the tie nets that
+4. The errata take eight spares: a ``nand2``, a ``nor2`` and an ``or2`` form
+   the stop and its complement, and an ``or2`` before ``abandon_event`` and
+   ``flush`` and an AND before ``sample_busy``, ``input_done`` and
+   ``taking_input`` take it in. The fabric reset's test mux gets ``hresetn``
+   on the input that the synchronizer drove, so the synchronizer's flip-flops
+   drive only the scan chain and the buffer after them drives nothing.
+5. The wires of every touched net are removed, including the tie nets that
    lost loads, and those nets alone are routed again by incremental global
    routing and detailed routing.
-5. Antennas are checked. A violation may be mended only by a spare diode or
+6. Antennas are checked. A violation may be mended only by a spare diode or
    by the router's layer changes.
-6. Each round is timed with sign-off's views and extraction at the grade's
+7. Each round is timed with sign-off's views and extraction at the grade's
    limits: setup at the slow corner, hold at both corners with 0.06 ns of
    uncertainty and 0.9 ns of transition. A miss is mended with spares (a
    free ``buf_4``, or an ``or2`` or ``xor2`` with one input left on its tie
