@@ -374,7 +374,7 @@ has not yet been made is marked open.
        the own check ``metrics-revc`` on the loads and transitions of the
        changed clock nets
    * - R25
-     - The power handed to the chip came from the locked workload, twelve
+     - The power handed to the chip came from the released workload, twelve
        samples in 1.272 ms (9.4 kHz). Its 69,120 coefficient reads take
        2.6 mW, while the grade at 80 kHz reads 461 million words a second,
        22.2 mW. The traced figure, the lanes and the corrector unit would all

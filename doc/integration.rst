@@ -1039,8 +1039,9 @@ clock tree, the shift-mode constraints (``constraints/fofb_engine_125_shift.sdc`
 and the port budgets. Its functional constraints are
 ``constraints/fofb_engine_125_m1_func.sdc``. Take its views from
 ``build/handoff/revision_m1`` (``make handoff-m1``). They have the files and
-names of the grade's table above, and they read back in the release 1.4 build
-of ``5c5b5f2``.
+names of the grade's table above, and all 64 read-back checks passed on the
+build of ``1923709``, with every model port slack within 2.2 ps of flat
+timing.
 
 A metal revision is made from the grade's base masks. The masks that change
 are:
@@ -1114,7 +1115,7 @@ revc-picture``).
 
 Revision C's views have the files and names of the grade's table above: GDS,
 abstract, netlist, slow and fast SPEF, the SDC of each mode, and the
-functional and shift-mode Liberty models at three corners. In the release 1.2
-run of ``cad9ced`` all 64 read-back checks passed. The abstract's outline and
-its 190 pins equal revision A's, and every model port slack lay within 3.4 ps
-of flat timing.
+functional and shift-mode Liberty models at three corners. On the build of
+``1923709`` all 64 read-back checks passed. The abstract's outline and its 190
+pins equal revision A's, and every model port slack lay within 4.3 ps of flat
+timing.

@@ -1139,7 +1139,7 @@ The testbench covers the rule for ``bpm_ready`` only lightly. Its backpressure
 run is the only one that fills the queue, and that run, like every other,
 still passes when the orbit input holds ``bpm_ready`` high out of reset (a
 copy of the RTL at commit ``866ecce``), without firing ``queue_bound``. The
-locked testbench is not changed for the grade, so the grade has a bench of
+released testbench is not changed for the grade, so the grade has a bench of
 its own beside it (``tb/fofb_engine_125_queue_tb.sv``). It fills the queue
 with host accesses during a sample's input, and checks that ``bpm_ready``
 drops for H - 1 cycles for H host cycles on the orbit SRAM, is never low two
@@ -1704,7 +1704,7 @@ every front-end layer stay as the grade has them.
 Verification
 ~~~~~~~~~~~~
 
-The patched testbench keeps the twelve locked runs. One check changes with
+The patched testbench keeps the twelve released runs. One check changes with
 the function: a ``STATUS`` read that starts during a sample's input with a
 pass requested may now read 0x3 or 0x7. The patched model reads ``ID`` as
 0x46424533, clears its ``SAMPLE_CYCLES`` with ``CONTROL.CLEAR`` and accepts a

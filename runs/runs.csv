@@ -52,3 +52,8 @@ m1_eco,9408f49,final,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 on the
 signoff_m1_record,c055e2f,sign-off,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 with --record on build/m1, 2,396 s: SIGNOFF PASS (30 passed, frozen 6 of 6 with base_layers and clock_tree), 30.05 mW, mutants 29 of 30 and 19 of 20; every own check and test-m1-checks pass"
 drc_extra_m1,c055e2f,drc,,,,,0,737673,39709,"kit's extra DRC rules once on metal revision 1's GDS (fba17523...), signoff run signoff/fofb_engine_125_m1_drc.toml --only drc: PASS, 862 rules, 0 markers, 5,057 s; SRAMs black boxes, density not checked"
 release_1_4,5c5b5f2,sign-off,0.391,0.000,0.056,0,0,737673,39709,"make signoff --release from a clean checkout, 10,668 s: revision A PASS (30), B FAIL on frozen alone, C PASS (31), grade PASS (31, record 18 of 18), metal revision 1 PASS (31, record 18 of 18, frozen 6 of 6); A/B/C byte-identical to release 1.3, grade DEF ab1d5356..., M1 DEF c8259a60... as recorded; the disk filled during M1's mask test, which then passed, and the hand-off read-back passed for all five parts with the check of 37fb5e1 (open spare outputs). Figures are the grade's"
+errata_m1_synchronizer_buffer,5f55663,final,,,,,,,,"first, uncommitted version of metal revision 1's stage with the errata stopped in round 1: the grade's fabric reset synchronizer reaches its test mux through a buffer (load_slew10308); both ECO scripts now follow the synchronizer's output through buffers"
+errata_revc,1923709,final,0.742,0.000,0.030,0,0,693322,37216,"revision C's ECO with the errata on revision B's routed database: round 0 660 added (652 before), repair rounds 6 added and 22 resized, 667 of 1,096 touched; own equivalence with the patched RTL passes, and fails on the ECO's netlist without the errata; DEF 6ce63524..."
+signoff_revc_errata,1923709,sign-off,0.742,0.000,0.030,0,0,693322,37216,"revision C with the errata, --record, 834 s: SIGNOFF PASS (30 passed), transition 0.895 ns, IR 0.156% / 0.157%, 20.76 mW, mutants 29 of 30 and 19 of 20; own checks pass but metrics-revc on coefficient SRAMs 1 and 5 (0.511, 0.514 ns) as listed; test-revc-checks passes; hand-off views read back (64 checks)"
+errata_m1,1923709,final,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 with the errata on the grade's routed database: 50 spares used (8 for the errata, 4 as buffers in round 2), 130 nets rerouted, 0 cells added, removed, moved or resized; round 1 left 26 pins over 0.9 ns, round 2 0.875 ns; Metal1 to Metal5 and Via1 to Via4 change; DEF 55b9cc95..."
+signoff_m1_errata,1923709,sign-off,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 with the errata, --record, 1,350 s: SIGNOFF PASS (30 passed, frozen 6 of 6), transition 0.875 ns, IR 0.161% / 0.191%, 30.05 mW, mutants 29 of 30 and 19 of 20; every own check and test-m1-checks pass"

@@ -35,17 +35,17 @@ fofb_engine_125_m1,bench_sample_cycles,1527
 fofb_engine_125_m1,cell_area_um2,737673
 fofb_engine_125_m1,core_area_um2,2.99196e+06
 fofb_engine_125_m1,die_area_um2,3.02154e+06
-fofb_engine_125_m1,excepted_endpoints,340
-fofb_engine_125_m1,exceptions,18
-fofb_engine_125_m1,hold_slack_ns,0.055813
+fofb_engine_125_m1,excepted_endpoints,334
+fofb_engine_125_m1,exceptions,16
+fofb_engine_125_m1,hold_slack_ns,0.055783
 fofb_engine_125_m1,max_delays_ns,8
 fofb_engine_125_m1,period_ns,8
-fofb_engine_125_m1,power_mw,30.046
+fofb_engine_125_m1,power_mw,30.0473
 fofb_engine_125_m1,sample_time_ns,12216
 fofb_engine_125_m1,setup_slack_ns,0.391189
-fofb_engine_125_m1,synth_cells,30860
-fofb_engine_125_m1,timed_endpoints,28731
-fofb_engine_125_m1,wire_length_um,2.44103e+06
+fofb_engine_125_m1,synth_cells,30882
+fofb_engine_125_m1,timed_endpoints,28730
+fofb_engine_125_m1,wire_length_um,2.44491e+06
 fofb_engine_revb,bench_latency_cycles,621
 fofb_engine_revb,bench_sample_cycles,1523
 fofb_engine_revb,cell_area_um2,678401
@@ -63,16 +63,16 @@ fofb_engine_revb,timed_endpoints,26539
 fofb_engine_revb,wire_length_um,2.46116e+06
 fofb_engine_revc,bench_latency_cycles,621
 fofb_engine_revc,bench_sample_cycles,1523
-fofb_engine_revc,cell_area_um2,693264
+fofb_engine_revc,cell_area_um2,693322
 fofb_engine_revc,core_area_um2,2.99196e+06
 fofb_engine_revc,die_area_um2,3.02154e+06
-fofb_engine_revc,excepted_endpoints,342
-fofb_engine_revc,exceptions,18
+fofb_engine_revc,excepted_endpoints,336
+fofb_engine_revc,exceptions,16
 fofb_engine_revc,hold_slack_ns,0.030378
 fofb_engine_revc,max_delays_ns,9.708
 fofb_engine_revc,period_ns,9.708
-fofb_engine_revc,power_mw,20.7562
-fofb_engine_revc,setup_slack_ns,0.702191
-fofb_engine_revc,synth_cells,29600
-fofb_engine_revc,timed_endpoints,27305
-fofb_engine_revc,wire_length_um,2.58748e+06
+fofb_engine_revc,power_mw,20.7589
+fofb_engine_revc,setup_slack_ns,0.741722
+fofb_engine_revc,synth_cells,29655
+fofb_engine_revc,timed_endpoints,27304
+fofb_engine_revc,wire_length_um,2.59054e+06
