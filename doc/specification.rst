@@ -1556,7 +1556,8 @@ that is made in the metal and via layers alone, on the grade's routed
 database. It changes three register functions and, like revision C, mends
 the two faults that the section Revision C lists. Nothing else changes. Its
 ports, pins, outline, cells, their places, the fill and the clock tree are the
-grade's, and its cycle counts and setpoints are the grade's. The changes are
+grade's, and its cycle counts and setpoints are the grade's wherever the
+grade does not meet the two faults. The changes are
 patches in ``eco/`` to copies of the grade's RTL, testbench and model, and
 the grade's own files stay as they are.
 

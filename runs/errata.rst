@@ -111,6 +111,13 @@ Through the 49 new nets the worst setup is +0.771 ns (slow corner) and the
 worst hold +0.336 ns (fast corner). The masks that change are those of
 before, Metal1 to Metal5 and Via1 to Via4; ``check-masks-m1`` passes.
 
+A clean clone of ``140ad4e`` rebuilt both layouts byte for byte: revision C's
+final DEF ``6ce63524...`` and netlist ``0f8b4f3f...`` (``make revc``, 255 s
+from an empty build folder), and metal revision 1's final DEF
+``55b9cc95...`` and netlist ``2e80eb24...``. Before the errata, the same
+machine rebuilt the released DEFs of revisions A, B and C, the grade and
+metal revision 1 byte for byte.
+
 Sign-off
 --------
 
