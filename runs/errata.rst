@@ -192,10 +192,14 @@ checks). Sign-off's ``crossings`` now takes ``hresetn`` as synchronous to
 ``hclk`` and passes, and ``constrained`` names only ``rst_n`` as timed by a
 maximum delay alone.
 
+The kit's extra DRC rules ran again on metal revision 1's GDS
+(``0ad73af2...``) with ``signoff/fofb_engine_125_m1_drc.toml --only drc``:
+862 rules, no marker, 3,626 s. The SRAMs are black boxes there, and density
+was not checked.
+
 Not run
 -------
 
-No release run was made of these parts, and the kit's extra DRC rules were not
-run again on metal revision 1. The window of one edge that the interface gives
+No release run was made of these parts. The window of one edge that the interface gives
 for metastability at an edge of ``rst_n`` is counted, not simulated. The
 ``ID`` values of revision C and metal revision 1 are unchanged.
