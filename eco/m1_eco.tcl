@@ -250,6 +250,23 @@ set clear_net [pin_net $clear_register Q]
 move_pin [$inverter findITerm A] [tap_near $clear_net [location $inverter] $max_loads 1]
 move_pin [$inverter findITerm Y] $clear_n
 
+# Put a two-input spare between a register's next state and its D pin
+proc gate_next_state {gate pin side output} {
+  set next_net [$pin getNet]
+  if {$next_net eq "NULL"} {
+    fail "[pin_label $pin] is on no net"
+  }
+  if {[string match sg13g2_mux2_* [[$gate getMaster] getName]]} {
+    move_pin [$gate findITerm A1] $next_net
+    move_pin [$gate findITerm S] $side
+  } else {
+    move_pin [$gate findITerm A] $next_net
+    move_pin [$gate findITerm B] $side
+  }
+  move_pin [$gate findITerm X] $output
+  move_pin $pin $output
+}
+
 # Put each AND between its register's next state and its D pin
 foreach group $groups group_net $group_nets {
   foreach item $group {
@@ -257,17 +274,7 @@ foreach group $groups group_net $group_nets {
     set gate [dict get $gates $bit]
     lassign [dict get $targets $bit] register pin
     use_spare $gate [distance [location $gate] [location $register]] "SAMPLE_CYCLES\[$bit\]"
-    set next_net [$pin getNet]
-    set output [new_net m1_sample_cycles_next_$bit]
-    if {[string match sg13g2_mux2_* [[$gate getMaster] getName]]} {
-      move_pin [$gate findITerm A1] $next_net
-      move_pin [$gate findITerm S] $group_net
-    } else {
-      move_pin [$gate findITerm A] $next_net
-      move_pin [$gate findITerm B] $group_net
-    }
-    move_pin [$gate findITerm X] $output
-    move_pin $pin $output
+    gate_next_state $gate $pin $group_net [new_net m1_sample_cycles_next_$bit]
   }
 }
 
@@ -399,24 +406,14 @@ foreach {base kind} $errata_targets {
   if {[holds_complement $flop]} {
     set kind [expr {$kind eq "or" ? "and" : "or"}]
   }
-  set next_net [pin_net $flop D]
   set output [new_net m1_errata_[string map {. _} $base]_d]
   if {$kind eq "or"} {
     set gate [take_spare {sg13g2_or2_*} [location $flop] "errata $base"]
-    move_pin [$gate findITerm A] $next_net
-    move_pin [$gate findITerm B] $stop
+    gate_next_state $gate [$flop findITerm D] $stop $output
   } else {
     set gate [take_spare {sg13g2_and2_* sg13g2_mux2_*} [location $flop] "errata $base"]
-    if {[string match sg13g2_mux2_* [[$gate getMaster] getName]]} {
-      move_pin [$gate findITerm A1] $next_net
-      move_pin [$gate findITerm S] $stop_n
-    } else {
-      move_pin [$gate findITerm A] $next_net
-      move_pin [$gate findITerm B] $stop_n
-    }
+    gate_next_state $gate [$flop findITerm D] $stop_n $output
   }
-  move_pin [$gate findITerm X] $output
-  move_pin [$flop findITerm D] $output
   puts "m1: [plain_name [$flop getName]] takes its next state through [plain_name [$gate getName]] with the $kind of the stop"
 }
 puts "m1: tick [plain_name [$tick_tap getName]], taking_input [plain_name [$taking_tap getName]], ENABLE [plain_name [$enable_tap getName]]"

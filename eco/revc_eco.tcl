@@ -282,6 +282,19 @@ for {set bit 0} {$bit < 32} {incr bit} {
 puts "eco step 2: $edits gates edited in"
 write_db $out/2_edit.odb
 
+# A net and the nets that buffers drive from it, nearest first
+proc buffered_copies {net} {
+  set copies [list $net]
+  for {set index 0} {$index < [llength $copies]} {incr index} {
+    foreach iterm [[lindex $copies $index] getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        lappend copies [pin_net [$iterm getInst] X]
+      }
+    }
+  }
+  return $copies
+}
+
 # Errata: the fabric reset and a tick with ENABLE clear
 # The slave's reset tree leaves the synchronizer for hresetn itself. The
 # test mux that fed the tree takes hresetn on both inputs, so it passes
@@ -291,15 +304,7 @@ set stage2 [register u_ahb_slave.u_fabric_reset_sync.sync_stage2]
 set fabric_reset [pin_net $stage2 RESET_B]
 set synchronized [pin_net $stage2 Q]
 set test_mux ""
-set copies [list $synchronized]
-for {set index 0} {$index < [llength $copies]} {incr index} {
-  foreach iterm [[lindex $copies $index] getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-      lappend copies [pin_net [$iterm getInst] X]
-    }
-  }
-}
-foreach iterm [concat {*}[lmap net $copies {$net getITerms}]] {
+foreach iterm [concat {*}[lmap net [buffered_copies $synchronized] {$net getITerms}]] {
   if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SCD"
       && ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
     if {$test_mux ne "" || ![string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
@@ -318,16 +323,9 @@ puts "eco errata: [[$test_mux getInst] getName]/[[$test_mux getMTerm] getName] m
 
 # Nearest copy of a signal with a free load, down its buffers
 proc buffered_tap {net} {
-  set queue [list $net]
-  while {[llength $queue] > 0} {
-    set queue [lassign $queue candidate]
+  foreach candidate [buffered_copies $net] {
     if {[load_count $candidate] < $::max_fanout} {
       return $candidate
-    }
-    foreach iterm [$candidate getITerms] {
-      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
-        lappend queue [pin_net [$iterm getInst] X]
-      }
     }
   }
   fail "no copy of [$net getName] with a free load"
