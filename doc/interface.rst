@@ -272,9 +272,11 @@ The slave answers a transfer (``hsel`` high, ``htrans`` NONSEQ or SEQ,
   memory access waits as the specification's memory arbitration section says.
 - Any other size, an unaligned address or an unmapped address gets a two-cycle
   ERROR response and nothing is performed.
-- While the core is in reset every transfer gets a two-cycle ERROR response
-  and nothing is performed. Near an edge of ``rst_n`` the response depends
-  on the edge of ``hclk`` at which the transfer comes, as given below.
+- While the core is in reset every transfer gets an ERROR response and
+  nothing is performed. The response is the two-cycle one, except near an
+  edge of ``rst_n`` and in the first two cycles after ``hresetn`` rises,
+  where it depends on the edge of ``hclk`` at which the transfer comes, as
+  given below.
 - IDLE and BUSY transfers get a zero-wait OKAY response.
 - Each beat of a burst is taken as a single transfer. ``hburst`` and ``hprot``
   are ignored.
@@ -323,8 +325,34 @@ Each window allows one edge for metastability in the synchronizer.
      - at edge 6 or later
      - performed with OKAY
 
-If ``hresetn`` rises at the third edge after the rise of ``rst_n`` or later,
-no transfer after it gets ERROR.
+The fabric reset clears the core-reset status, which then refills in two
+``hclk`` cycles, so the table holds from the third rising edge of ``hclk``
+after ``hresetn`` rises. A transfer whose address phase ends at the first or
+the second edge after ``hresetn`` rises is answered by when ``hresetn`` rose,
+counted in the table's edges after the rise of ``rst_n``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``hresetn`` rises
+     - Transfer at the first edge after it
+     - Transfer at the second edge after it
+   * - while ``rst_n`` is low, or at edge 1 or earlier
+     - ERROR after two wait states
+     - ERROR after one wait state
+   * - at edge 2
+     - ERROR after two wait states, or performed with OKAY
+     - ERROR after one wait state, or performed with OKAY
+   * - at edge 3 or later
+     - performed with OKAY
+     - performed with OKAY
+
+A transfer answered with ERROR here is not performed. If ``hresetn`` rises at
+edge 3 or later, no transfer after it gets ERROR for the core reset until
+``rst_n`` falls again, and a fall is answered as the table's rows for a fall
+give. On revisions A and B and the grade's base layers, the slave's own
+release, two edges after ``hresetn`` rises, takes the place of the rise of
+``hresetn`` in this paragraph and its table.
 
 Where requests meet
 -------------------

@@ -463,10 +463,11 @@ slave sees both of its edges synchronously. While it is set, the AHB slave
 answers every transfer with an ERROR response, drops a pending request, and
 ``bpm_ready`` and ``setpoint_valid`` stay low because the engine is in reset.
 The fabric reset clears the two later stages, so after ``hresetn`` rises the
-status reads clear for the two ``hclk`` cycles in which it refills. A
-transfer taken in that time still gets ERROR if the core is in reset, because
-the slave checks the status again before it raises the request, which is no
-sooner than the third edge.
+status reads clear for the two ``hclk`` cycles in which it refills. The slave
+checks the status again before it raises the request, which is no sooner
+than the third edge, so a transfer taken in that time is not performed while
+the core is in reset. The interface description, section AHB-Lite behaviour,
+gives its response.
 
 The core side cancels an access that it has not started when the synchronized
 request falls. An access that it has started always completes, and its
