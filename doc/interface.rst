@@ -325,11 +325,11 @@ Each window allows one edge for metastability in the synchronizer.
      - at edge 6 or later
      - performed with OKAY
 
-The fabric reset clears the core-reset status, which then refills in two
-``hclk`` cycles, so the table holds from the third rising edge of ``hclk``
-after ``hresetn`` rises. A transfer whose address phase ends at the first or
-the second edge after ``hresetn`` rises is answered by when ``hresetn`` rose,
-counted in the table's edges after the rise of ``rst_n``:
+The table holds from the third rising edge of ``hclk`` after ``hresetn``
+rises, because the fabric reset clears the core-reset status (specification,
+section Clocks, resets and modes). A transfer whose address phase ends at
+the first or the second edge after ``hresetn`` rises is answered by when
+``hresetn`` rose, counted in the table's edges after the rise of ``rst_n``:
 
 .. list-table::
    :header-rows: 1
