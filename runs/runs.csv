@@ -58,3 +58,5 @@ signoff_revc_errata,1923709,sign-off,0.742,0.000,0.030,0,0,693322,37216,"revisio
 errata_m1,1923709,final,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 with the errata on the grade's routed database: 50 spares used (8 for the errata, 4 as buffers in round 2), 130 nets rerouted, 0 cells added, removed, moved or resized; round 1 left 26 pins over 0.9 ns, round 2 0.875 ns; Metal1 to Metal5 and Via1 to Via4 change; DEF 55b9cc95..."
 signoff_m1_errata,1923709,sign-off,0.391,0.000,0.056,0,0,737673,39709,"metal revision 1 with the errata, --record, 1,350 s: SIGNOFF PASS (30 passed, frozen 6 of 6), transition 0.875 ns, IR 0.161% / 0.191%, 30.05 mW, mutants 29 of 30 and 19 of 20; every own check and test-m1-checks pass"
 drc_extra_m1_errata,1923709,drc,,,,,0,737673,39709,"kit's extra DRC rules on metal revision 1 with the errata (GDS 0ad73af2...), signoff run signoff/fofb_engine_125_m1_drc.toml --only drc: PASS, 862 rules, 0 markers, 3,626 s; SRAMs black boxes, density not checked"
+tool_retry_revb_frozen,6c18c50,sign-off,,,,,,,,"signoff 1.6d, signoff run signoff/fofb_engine_revb.toml --only frozen on revision A's and B's routed databases: OPEN, the same error 'incompatible database schema revision 0.139 > 0.129' (24 s); the tool: row stands"
+tool_retry_power_macros,6c18c50,sign-off,,,,,,,,"signoff 1.6d, signoff run signoff/fofb_engine_revc.toml --only power on revision C with the errata (build of 1923709): PASS, 20.76 mW, macro_power_mw 0.418 as before (135 s); the tool: row stands"
